@@ -1,0 +1,257 @@
+.. ==========================================================================
+.. specification.rst
+.. Architecture, pipeline, memories, clocking and floorplan of drawknife
+.. ==========================================================================
+
+==========================
+drawknife: specification
+==========================
+
+1 Design
+========
+
+drawknife is the rate estimator that sits beside the mode-decision block of
+each encoder core of the multi-format encoder SoC. Mode decision sends each
+candidate as HEVC bins or AV1 symbols, and the block returns the
+candidate's rate. Each bin or symbol is costed from its context's current
+state, and the state then adapts as the standard prescribes, so later
+symbols of the same context in the same candidate see the adapted state.
+
+The block has LANES lanes, set to 4. Each lane costs one candidate at a time
+and retires one bin or symbol per cycle of the 680 ps core clock, so the
+block sustains four per cycle without bank conflicts. Base state lives in
+twelve banks shared by all lanes, reloaded by the entropy coder after every
+superblock commit. Each lane keeps the states its candidate has adapted in
+its own overlay memory and flop window. The ports, formats, registers and
+ordering rules are given in the interface specification; this document
+describes how the block meets them.
+
+The design is one flat level, drawknife, implemented on ASAP7 with 16
+macros, closed at the SS corner (0.63 V, 100 C) at 680 ps.
+
+2 Units
+=======
+
+The RTL has the units below, one module per file. Cell estimates are
+synthesized cells at LANES = 4; the measured counts are in the run
+records.
+
+.. table:: Units
+
+   ====================  ====================  ==========================================================  ========
+   Unit                  Module                Function                                                    Estimate
+   ====================  ====================  ==========================================================  ========
+   lane (x LANES)        lane                  descriptor FIFO, tag array, issue, window, AV1 update,      13,500
+                                               costing, accumulator
+   bank arbiters         bank_arbiter          round-robin grant per bank, address and enable                 800
+   end-token arbiter     token_arbiter         one end token, round-robin                                     100
+   bank crossbar         bank_crossbar         bank read data to lanes by registered grants                 6,000
+   descriptor dispatch   desc_dispatch         dispatch register, slot steering, desc_ready                   500
+   state loader          state_loader          load handshake, beat counter, bank write staging               800
+   result merge          result_merge          output buffer and res_data register                            700
+   APB registers         apb_regs, core_regs   register file, counters, handshake, core-reset flag          1,500
+   wrappers              sram_64x256,          macros, clock gates, synchronizers                             200
+                         sram_64x28,
+                         clock_gate,
+                         sync_2ff, reset_sync
+   ====================  ====================  ==========================================================  ========
+
+3 Lane pipeline
+===============
+
+3.1 Stages
+----------
+
+A lane has the stages below. A descriptor issues when it leaves stage I.
+Nothing after I ever waits, because every last descriptor holds an output
+buffer entry from the moment it issues.
+
+.. table:: Lane stages
+
+   =====  ====================================================================================
+   Stage  Work
+   =====  ====================================================================================
+   D      FIFO head: decode, compare with the 64 tags, end-token request for a last descriptor
+   I      tag allocation, base-bank request and grant, overlay read decision and address,
+          end token, issue
+   R      macro read, crossbar, window search for the source as it will stand in X,
+          source data registered
+   X      source select (update register or the registered source), AV1 CDF update,
+          HEVC state read by tag index and transition, AV1 interval or HEVC cost index
+   C      interval normalization and log lookup, HEVC cost lookup, bypass cost 1.0
+   A      32-bit saturating accumulate; a last descriptor's rate goes to the result merge
+   =====  ====================================================================================
+
+The tag compare is done in D, a cycle before issue, so the base-bank request
+in I starts from a register. D compares the FIFO head against the tag array
+as it will stand after the descriptor in I has allocated, so a context first
+touched in I is a hit for the descriptor behind it.
+
+3.2 Tag array
+-------------
+
+The tag array holds 64 entries in flops. Each entry has a valid bit, the
+standard (HEVC or AV1), the 10-bit context and, for HEVC, the adapted 7-bit
+state. Entries are allocated in order from 0 as new contexts issue. The
+index of a context's entry is also its word in the lane's overlay. When a
+candidate's last descriptor issues, every valid bit is cleared, so the next
+candidate, which can issue in the following cycle, starts with an empty
+array. The valid bits are clocked by the lane's ungated clock, so reset and
+this clear always reach them.
+
+A descriptor whose context misses with all 64 entries in use is costed
+from its base state, does not adapt, and sets the candidate's overflow
+flag.
+
+3.3 AV1 window and overlay
+--------------------------
+
+The newest AV1 states of the candidate are held in a window of flops, kept
+in order of last use:
+
+- the update register (UR), written by every AV1 update in X;
+- W write-back entries (WB0 to WB3, W = 4);
+- the eviction register (EV), whose state waits for its overlay write.
+
+An AV1 update in X puts its context in UR. The context that UR held moves
+to WB0 unless it is the same one, and the entries between shift by one
+place. If the context came from WB or EV, its old place is freed; if it was
+new to the window and WB is full, WB3 moves to EV. EV is written into the
+overlay at the entry's tag index.
+
+Each entry holds the context's tag index (6 bits), the candidate parity bit
+and the 235-bit CDF word. A window entry or a descriptor matches only if
+both the index and the parity agree. Every descriptor carries its
+candidate's parity, which flips after each last descriptor, so the states of
+a finished candidate can never be forwarded into the next one. Entries of
+a finished candidate are dropped from EV, never written.
+
+Source of an AV1 descriptor. In R, the window is searched as it will stand
+when the descriptor reaches X. The descriptor one ahead, now in X, will be
+in UR by then and is handled in X itself by a 2:1 choice. Every other entry
+keeps its value until then, so R selects, in order: UR, the matching WB
+entry, EV, the base-bank data (first touch) or the overlay read data, and
+registers it. X takes UR if the descriptor in front of it had the same
+context, else the registered source. The update register therefore feeds
+back into the update through one 2:1 multiplexer, and a symbol of the same
+context can issue in the next cycle. No multicycle or false path covers
+this loop.
+
+Overlay reads. In I, an AV1 hit reads the overlay unless its context is in
+UR, WB or EV, or belongs to the descriptor now in R or X. The read data
+arrives in R.
+
+Overlay writes and conflicts. The overlay has one port. Its use in each
+cycle is decided in I:
+
+1. EV must be written in this cycle when EV holds a live entry, the
+   descriptor in X will move WB3 into EV, and that descriptor's context is
+   not the one in EV.
+2. Otherwise EV is written when the port is free of a read, unless EV's
+   context belongs to the descriptor in I.
+3. A descriptor in I that needs a read, or whose context is in EV, waits
+   while EV is being written under rule 1. This is an overlay conflict.
+
+No read of a word is made before its pending write, because a context in EV
+is forwarded and is never read. A burst of one context, rotations within
+the window and first touches run at one per cycle. A rotation through more
+than W + 2 contexts needs a read and a write for every symbol and runs at
+0.5 per cycle.
+
+The window size W = 4 is set from the reuse distances of the model's
+syntax-shaped AV1 candidates (section 9).
+
+3.4 HEVC states
+---------------
+
+An HEVC bin reads its state in X by the tag index found in D: the state of
+the entry if the context was a hit, else the base-bank field. The new state
+is written into the entry at the end of X, so a bin of the same context can
+issue in the next cycle. HEVC states never use the overlay.
+
+3.5 Candidate end and end token
+-------------------------------
+
+A lane issues a last descriptor only while it holds the end token. D
+requests the token when its head is a last descriptor. The token arbiter
+grants it, round-robin, to one lane at a time, and only while the output
+buffer has an entry that no issued last descriptor has reserved. The grant
+is registered and the lane keeps the token until its last descriptor
+issues; a new grant can be made in that same cycle. Since a holder always
+gets its bank within LANES cycles (the bank pointers move on every grant),
+the token cannot be lost to a bank, and two lanes can never hold each
+other off.
+
+At most one last descriptor issues per cycle, so results reach the merge
+one at a time, each in the cycle 5 after its issue, and leave the block in
+cycle 6.
+
+4 Banks and crossbar
+====================
+
+Each of the twelve base banks has a round-robin arbiter among the lanes
+whose I-stage descriptor is a first touch in that bank. The pointer moves
+past the granted lane on every grant. The grant selects the word address
+of the macro in the same cycle, and the lane registers which bank it was
+granted. In R the crossbar passes the granted bank's read data to the lane.
+The HEVC field is selected in X.
+
+5 Descriptor dispatch and state load
+====================================
+
+The dispatch register takes a beat when desc_ready is high. In the next
+cycle, every lane whose FIFO has room writes its non-empty slots at once. A
+lane's slots wait in the register while its FIFO is full. desc_ready for
+the next cycle is high when the register will be empty after this cycle's
+writes, or will be written whole in the next cycle, and no load holds the
+port.
+
+The state loader runs the handshake of the interface specification with
+registered load_valid, registered desc_ready and registered load_ready. The
+load beat is registered at the south edge, then written into the AV1 bank
+or the four HEVC banks in the next cycle.
+
+6 Memories
+==========
+
+Every macro is a single-port ASAP7 fakeram behind a wrapper. The project
+writes its own simulation models of the macros.
+
+.. table:: Macros
+
+   ==================  ================  =====  ===================================================
+   Instances           Macro             Count  Contents
+   ==================  ================  =====  ===================================================
+   AV1 base banks      fakeram7_64x256   8      one context's CDF word
+   HEVC base banks     fakeram7_64x28    4      four 7-bit states
+   lane overlays       fakeram7_64x256   4      adapted CDF words of the lane's candidate
+   ==================  ================  =====  ===================================================
+
+7 Clocks, resets and modes
+==========================
+
+The clocks are clk (680 ps) and pclk (5 ns), asynchronous to each other.
+Register access crosses between them by a four-phase request and
+acknowledge handshake with two-flop synchronizers; the address, write data
+and read data are held stable while they cross. The core-reset flag crosses
+from clk to pclk through its own synchronizer.
+
+Each reset input passes its own two-flop synchronizer and then acts
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Only
+control registers are reset; data registers are qualified by reset valid
+bits.
+
+The modes are func and shift. In shift both clocks run at 100 MHz, and
+scan_en opens every clock gate. Clock gates sit on each lane's pipeline
+registers, on the tag array entries, on each window entry and on the wide
+load and descriptor registers.
+
+8 Floorplan
+===========
+
+The floorplan and its derivation are filled in from the first synthesis.
+
+9 Throughput
+============
+
+The throughput figures are filled in from the model and the testbench.
