@@ -254,4 +254,50 @@ The floorplan and its derivation are filled in from the first synthesis.
 9 Throughput
 ============
 
-The throughput figures are filled in from the model and the testbench.
+9.1 Window size
+---------------
+
+The window size W decides how often an AV1 symbol needs an overlay read. For
+an AV1 symbol that revisits a context in its candidate, let d be the number
+of distinct other AV1 contexts used since that context's previous use. A
+revisit with d up to W is found in UR or WB, one with d = W + 1 is found in
+EV unless EV has been written, and one with a larger d is read from the
+overlay and costs a cycle of the single port.
+
+The model's syntax-shaped traffic (model/reuse.py, 40,000 candidates, half
+AV1 and half HEVC, seed 7001, 213,970 AV1 revisits) gives the distribution
+of d below.
+
+.. table:: AV1 reuse distances
+
+   ==========  =====  =====  =====  =====  =====  =====  ======  =======
+   d           0      1      2      3      4      5      6-12    13-20
+   ==========  =====  =====  =====  =====  =====  =====  ======  =======
+   revisits    80.7%  9.9%   0.6%   2.9%   2.4%   0.4%   3.1%    0.03%
+   ==========  =====  =====  =====  =====  =====  =====  ======  =======
+
+The cycles lost for each W, taking one cycle for every revisit with
+d > W + 1, are listed below.
+
+.. table:: Cycles lost to overlay reads
+
+   ===  ===================  =============  =============
+   W    revisits d > W + 1   loss, the mix  loss, AV1 only
+   ===  ===================  =============  =============
+   2    5.92%                1.20%          2.38%
+   3    3.52%                0.72%          1.43%
+   4    3.10%                0.63%          1.26%
+   5    2.49%                0.51%          1.01%
+   6    1.73%                0.35%          0.70%
+   ===  ===================  =============  =============
+
+W = 3 is the smallest window that keeps the loss on the mix below 1%. W is
+set to 4, one entry more, because the distribution comes from synthetic
+coefficient statistics and the extra entry costs about 250 flops a lane.
+Almost all of the long distances come from a chroma block reusing the
+contexts of the block before it, and from the all_zero and eob_pt contexts.
+
+9.2 Figures
+-----------
+
+The throughput figures are filled in from the testbench.

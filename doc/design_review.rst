@@ -1,0 +1,172 @@
+.. ==========================================================================
+.. design_review.rst
+.. Findings of the architecture review and their coverage
+.. ==========================================================================
+
+==============================
+drawknife: design review
+==============================
+
+1 Scope
+=======
+
+The architecture plan was reviewed by reading it against the requirements,
+working concrete cases through it: ordinary operation, limits, errors, mode
+changes and the timing and area budgets. A second reading of the plan added
+three cases (R2-1 to R2-3). Every finding is listed below with its failing
+case, its severity, the fix now in the specification, and the testbench run
+or layout run that covers it. Testbench runs are named by their plusargs
+(``+test=NAME``); layout runs by their record in runs/.
+
+2 Findings
+==========
+
+The table below lists the findings of both readings.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - A context forwarded from the window at issue is evicted and written
+       before the symbol reaches X, so the symbol is costed from a stale
+       word (A B C D A, A B C D E A); an HEVC read in I misses the update
+       of the bin before it.
+     - serious
+     - The source is chosen in R against the window as it will stand in
+       X, the eviction register stays forwardable until its write, a
+       context in EV is never read, and the HEVC state is read in X by
+       the tag index (specification 3.3, 3.4).
+     - run ``reuse``: reuse distances 1 to 8 and 63, four first touches
+       then a revisit, AV1 and HEVC, on every lane
+   * - DR-2
+     - With rotations beyond the window every symbol needs one overlay
+       read and one write, which one port gives at 0.5 per lane per cycle.
+     - serious
+     - The port limit stays (one overlay per lane is required). The window
+       holds UR, W = 4 write-back entries and EV, sized from the model's
+       reuse distances; overlay conflicts are counted apart from bank
+       conflicts.
+     - runs ``workload`` (FIGURE throughput), ``rotation`` (FIGURE
+       rotation_rate), ``conflicts`` (OVERLAY_CONFLICTS)
+   * - DR-3
+     - Short candidates on all lanes give more results than the merge can
+       pass, and latency grows to 13 to 21 cycles.
+     - serious
+     - A last descriptor issues only with the one end token, granted while
+       the output buffer has a free entry; res_valid follows the last
+       issue by 6 cycles (specification 3.5).
+     - run ``latency`` (FIGURE result_latency)
+   * - DR-4
+     - A candidate starting with the previous candidate's last context
+       forwards the previous candidate's adapted state.
+     - serious
+     - Every descriptor and window entry carries a candidate parity bit,
+       and a match needs it; a finished candidate's entries are dropped.
+     - run ``reuse`` (backtoback case: last one, two and three contexts
+       repeated)
+   * - DR-5
+     - A load taken while descriptors are still in the dispatch register
+       or FIFOs mixes old and new words; with lanes offset the load waits
+       forever.
+     - serious
+     - Idle counts the dispatch register, FIFOs, pipelines and open
+       candidates; the load wins ties; mode decision must pause between
+       superblocks; LOAD_WAIT reports the wait.
+     - run ``loads`` (ties in the same and the next cycle, load during
+       continuous traffic)
+   * - DR-6
+     - Valid bits behind a clock gate miss the synchronous reset and stay
+       set after it.
+     - serious
+     - Valid bits of the tag array, the window and the update register run
+       on the lane's ungated clock.
+     - run ``core_reset`` (reset mid-candidate, then a load and the same
+       contexts); the four-state reset run
+   * - DR-7
+     - An adapted CDF reaches a zero-width interval, which has no leading
+       one to normalize.
+     - serious
+     - The interval is clamped to 1, so the symbol costs 15.0 bits, in the
+       specification and the model.
+     - run ``limits`` (loaded zero-width symbol; 400 updates toward symbol
+       0, then symbol 1)
+   * - DR-8
+     - About 1,024 crossbar wires cross each 15 um channel between the bank
+       rows, more than its tracks.
+     - serious
+     - 25 um channels, with M5 and M7 over the AV1 field kept for the
+       crossbar and the straps there at a wide pitch.
+     - global-route congestion map of the first floorplan (runs/)
+   * - DR-9
+     - LANES at 5 has no overlay site; at 2 or 3 the throughput goal is out
+       of reach.
+     - minor
+     - The build starts at LANES = 4; a change of LANES restates the floorplan
+       and the goal before RTL freeze.
+     - first synthesis count and the LANES decision (runs/)
+   * - DR-10
+     - The locked cells figure of 160,000 lets synthesis hold 240,000 cells.
+     - minor
+     - No change: it is a ceiling. The planned size of about 80,000 placed
+       cells is tracked in every run record.
+     - cell counts in runs/
+   * - DR-11
+     - The request and grant round trip from a far lane nears 600 ps.
+     - minor
+     - Bank arbiters at the centre of the bank field; each lane's issue
+       logic at the edge of its band nearest to them; the tag compare moved
+       a stage earlier (D), so the request starts from a register.
+     - worst request-to-grant path of the first placed timing (runs/)
+   * - DR-12
+     - A core reset shorter than a pclk period can be missed by a pending
+       APB access, which then ends normally.
+     - minor
+     - A sticky core-reset flag, set in reset and cleared by the APB side;
+       rst_n low for at least 16 cycles.
+     - run ``core_reset`` (4-cycle reset during an access to a core
+       register)
+   * - DR-13
+     - Issue cannot be seen at the ports, so the latency figure cannot be
+       measured as defined.
+     - minor
+     - The dispatch latency is stated: a descriptor taken in cycle t issues
+       in t+3 from an empty FIFO (interface 2.3).
+     - run ``latency``
+   * - DR-14
+     - The inside port budgets left out the uncertainty, and the state-load
+       port was missing.
+     - minor
+     - Budgets of 360, 390 and 290 ps inside for descriptors, results and
+       state load; the load beat is registered at the south edge.
+     - port paths of the first placed timing (runs/)
+   * - R2-1
+     - A load waiting during a gap inside a candidate is taken once the
+       pipelines drain, and the rest of the candidate is costed from the
+       new state.
+     - serious
+     - A lane counts as busy from its candidate's first descriptor until
+       the last one issues (interface 4.2).
+     - run ``loads`` (gap case: load offered for 30 cycles inside a
+       candidate)
+   * - R2-2
+     - Separate round-robin pointers for the bank and the end token can
+       hand two lanes' last first-touch symbols one resource each, forever.
+     - serious
+     - The end token is kept until its last descriptor issues and no other
+       is granted meanwhile; bank pointers move on every grant, so the
+       holder gets its bank within LANES cycles.
+     - run ``conflicts`` (deadlock case in four pointer phases)
+   * - R2-3
+     - Dropping desc_ready in the cycle load_valid rises is a path from a
+       south input to a west output that needs 690 ps of a 680 ps cycle.
+     - serious
+     - load_valid is registered, desc_ready is registered and dropped
+       first, idle is checked again before load_ready rises, and the
+       handshake restarts if a beat slipped in (interface 4.2).
+     - run ``loads`` (ties); placed timing has no port-to-port path
