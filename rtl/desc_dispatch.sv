@@ -1,0 +1,196 @@
+// ==========================================================================
+// desc_dispatch.sv
+// Dispatch register and slot steering into the lane FIFOs
+// ==========================================================================
+
+module desc_dispatch #(
+  parameter  int LANES = 4,
+  localparam int SLOTS = (8 + LANES - 1) / LANES
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              scan_en,
+
+  input  logic                              desc_valid,
+  output logic                              desc_ready,
+  input  logic [255:0]                      desc_data,
+  output logic [LANES-1:0]                  desc_lane_ready,
+
+  input  logic                              accept_enable,
+  output logic                              empty,
+
+  input  logic [LANES-1:0][3:0]             fifo_free,
+  output logic [LANES-1:0][SLOTS-1:0]       fifo_write,
+  output logic [LANES-1:0][SLOTS-1:0][31:0] fifo_data
+);
+
+  // --------------------------------------------------------------------------
+  // Slot map
+  // --------------------------------------------------------------------------
+
+  // Slot s feeds lane s mod LANES at position s / LANES
+  function automatic int slot_of(int lane_index, int position);
+    return lane_index + position * LANES;
+  endfunction
+
+  function automatic int slots_of_lane(int lane_index);
+    int count;
+    count = 0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (slot_of(lane_index, j) < 8) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Dispatch register
+  // --------------------------------------------------------------------------
+
+  logic         beat_take;
+  logic         beat_clk;
+  logic [255:0] beat;
+  logic [7:0]   live;
+  logic [7:0]   incoming_live;
+
+  assign beat_take = desc_valid && desc_ready;
+
+  clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   (beat_take),
+    .scan_en  (scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat <= desc_data;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      incoming_live[s] = desc_data[32*s+31] || desc_data[32*s+30];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-lane slots
+  // --------------------------------------------------------------------------
+
+  logic [LANES-1:0][SLOTS-1:0] lane_live;
+  logic [LANES-1:0][SLOTS-1:0] lane_incoming;
+  logic [LANES-1:0][3:0]       lane_count;
+  logic [LANES-1:0][3:0]       incoming_count;
+  logic [LANES-1:0]            lane_write;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_count[l]     = '0;
+      incoming_count[l] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (slot_of(l, j) < 8) begin
+          lane_live[l][j]     = live[slot_of(l, j)];
+          lane_incoming[l][j] = incoming_live[slot_of(l, j)];
+        end else begin
+          lane_live[l][j]     = 1'b0;
+          lane_incoming[l][j] = 1'b0;
+        end
+        lane_count[l]     = lane_count[l] + 4'(lane_live[l][j]);
+        incoming_count[l] = incoming_count[l] + 4'(lane_incoming[l][j]);
+      end
+      lane_write[l] = (|lane_live[l]) && (lane_count[l] <= fifo_free[l]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // FIFO writes, compacted from position 0
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        fifo_write[l][k] = lane_write[l] && (4'(k) < lane_count[l]);
+        fifo_data[l][k]  = '0;
+      end
+      for (int j = 0; j < SLOTS; j++) begin
+        int rank;
+        rank = 0;
+        for (int i = 0; i < j; i++) begin
+          rank += int'(lane_live[l][i]);
+        end
+        if (slot_of(l, j) < 8 && lane_live[l][j]) begin
+          fifo_data[l][rank] = fifo_data[l][rank] | beat[32*slot_of(l, j) +: 32];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot valid bits
+  // --------------------------------------------------------------------------
+
+  logic [7:0] written_slots;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      written_slots[s] = lane_write[s % LANES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live <= '0;
+    end else if (beat_take) begin
+      live <= incoming_live;
+    end else begin
+      live <= live & ~written_slots;
+    end
+  end
+
+  assign empty = !(|live);
+
+  // --------------------------------------------------------------------------
+  // Ready prediction
+  // --------------------------------------------------------------------------
+
+  // The lane's free count can only grow beyond the pessimistic value, because
+  // its pops are not known here. A beat every cycle still fits while every
+  // lane keeps room for its own slots.
+  logic [LANES-1:0][3:0] pessimistic_free;
+  logic [LANES-1:0][3:0] next_count;
+  logic [LANES-1:0]      lane_fits;
+  logic [LANES-1:0]      lane_ready_next;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      pessimistic_free[l] = fifo_free[l] - (lane_write[l] ? lane_count[l] : 4'd0);
+      if (beat_take) begin
+        next_count[l] = incoming_count[l];
+      end else if (lane_write[l]) begin
+        next_count[l] = '0;
+      end else begin
+        next_count[l] = lane_count[l];
+      end
+      lane_fits[l]       = next_count[l] <= pessimistic_free[l];
+      lane_ready_next[l] = 5'(next_count[l]) + 5'(slots_of_lane(l)) <= 5'(pessimistic_free[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_ready      <= 1'b0;
+      desc_lane_ready <= '0;
+    end else begin
+      desc_ready      <= accept_enable && (&lane_fits);
+      desc_lane_ready <= lane_ready_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // A beat replaces the register only once every remaining slot is written
+  assert property (@(posedge clk) disable iff (rst) !beat_take || (live & ~written_slots) == '0);
+
+endmodule
