@@ -184,8 +184,8 @@ module apb_regs #(
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge pclk) disable iff (prst) !pslverr || pready);
+  assert property (@(posedge pclk) disable iff (prst !== 1'b0) !pslverr || pready);
 
-  assert property (@(posedge pclk) disable iff (prst) !apb_request || access == REQUEST);
+  assert property (@(posedge pclk) disable iff (prst !== 1'b0) !apb_request || access == REQUEST);
 
 endmodule

@@ -81,10 +81,10 @@ module bank_arbiter #(
   // --------------------------------------------------------------------------
 
   // The load holds every lane off, so it never meets a request
-  assert property (@(posedge clk) disable iff (rst) !load_write || request == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !load_write || request == '0);
 
-  assert property (@(posedge clk) disable iff (rst) (grant & (grant - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & (grant - 1'b1)) == '0);
 
-  assert property (@(posedge clk) disable iff (rst) !(|request) || load_write || (|grant));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|request) || load_write || (|grant));
 
 endmodule

@@ -65,7 +65,7 @@ module bank_crossbar #(
 
     assign select = {av1_select[l], hevc_select[l]};
 
-    assert property (@(posedge clk) disable iff (rst) (select & (select - 12'd1)) == '0);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (select & (select - 12'd1)) == '0);
   end
 
 endmodule

@@ -191,6 +191,6 @@ module desc_dispatch #(
   // --------------------------------------------------------------------------
 
   // A beat replaces the register only once every remaining slot is written
-  assert property (@(posedge clk) disable iff (rst) !beat_take || (live & ~written_slots) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !beat_take || (live & ~written_slots) == '0);
 
 endmodule

@@ -395,16 +395,17 @@ module drawknife #(
   // Port rules
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) !(load_ready && desc_ready));
-
   // The ready registers are cleared at the first edge that sees reset, so
-  // the check starts one cycle into the reset
-  assert property (@(posedge clk) !$past(rst) || !(desc_valid && desc_ready));
+  // these checks start one cycle into the reset. Before that the synchronized
+  // reset is still unknown in a four-state simulator.
+  assert property (@(posedge clk) $past(rst) === 1'bx || !(load_ready && desc_ready));
 
-  assert property (@(posedge clk) !$past(rst) || !(load_valid && load_ready));
+  assert property (@(posedge clk) $past(rst) !== 1'b1 || !(desc_valid && desc_ready));
 
-  assert property (@(posedge clk) disable iff (rst) (lane_result_valid & (lane_result_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) $past(rst) !== 1'b1 || !(load_valid && load_ready));
 
-  assert property (@(posedge clk) disable iff (rst) (lane_token_held & (lane_token_held - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (lane_result_valid & (lane_result_valid - 1'b1)) == '0);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (lane_token_held & (lane_token_held - 1'b1)) == '0);
 
 endmodule

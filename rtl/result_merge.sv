@@ -159,15 +159,15 @@ module result_merge #(
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) (result_valid & (result_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (result_valid & (result_valid - 1'b1)) == '0);
 
-  assert property (@(posedge clk) disable iff (rst) (last_issue & (last_issue - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (last_issue & (last_issue - 1'b1)) == '0);
 
-  assert property (@(posedge clk) disable iff (rst) !push || occupied < 4'(ENTRIES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !push || occupied < 4'(ENTRIES));
 
   // Every issue was granted an entry
-  assert property (@(posedge clk) disable iff (rst) !issue || available_kept != 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !issue || available_kept != 4'd0);
 
-  assert property (@(posedge clk) disable iff (rst) 5'(available) + 5'(occupied) <= 5'(ENTRIES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) 5'(available) + 5'(occupied) <= 5'(ENTRIES));
 
 endmodule

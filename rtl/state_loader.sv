@@ -183,8 +183,8 @@ module state_loader #(
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) !load_ready || phase == LOAD);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !load_ready || phase == LOAD);
 
-  assert property (@(posedge clk) disable iff (rst) !beat_take || idle);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !beat_take || idle);
 
 endmodule

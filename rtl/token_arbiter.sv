@@ -80,9 +80,9 @@ module token_arbiter #(
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) (token_held & (token_held - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (token_held & (token_held - 1'b1)) == '0);
 
   // Only the holder issues a last descriptor
-  assert property (@(posedge clk) disable iff (rst) (last_issue & ~token_held) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (last_issue & ~token_held) == '0);
 
 endmodule
