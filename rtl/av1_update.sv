@@ -4,8 +4,12 @@
 // ==========================================================================
 
 module av1_update (
-  input  logic [234:0] word,
-  input  logic [4:0]   rate,
+  // Candidate sources: UR and the registered source
+  input  logic [234:0] update_word,
+  input  logic [4:0]   update_rate,
+  input  logic [234:0] source_word,
+  input  logic [4:0]   source_rate,
+  input  logic         follow,
   input  logic [14:0]  below,
   output logic [234:0] word_next,
   output logic [4:0]   rate_next
@@ -15,34 +19,57 @@ module av1_update (
   logic [3:0] symbols_minus_one;
   logic [5:0] count_next;
 
-  assign count             = word[230:225];
-  assign symbols_minus_one = word[234:231];
+  assign count             = follow ? update_word[230:225] : source_word[230:225];
+  assign symbols_minus_one = follow ? update_word[234:231] : source_word[234:231];
 
   // Entry update
   // (32768 - icdf) >> r equals (~icdf >> r) plus one when the r low bits of
   // icdf are zero, and icdf - (icdf >> r) adds ~(icdf >> r) plus one. Both
   // share the shifted ~icdf, so each entry is one adder with a carry in.
+  // Each source is shifted by its own rate before the select, to keep the
+  // select and the rate off each other's path.
   for (genvar i = 0; i < 15; i++) begin : g_entry
+    logic [14:0] update_icdf;
+    logic [14:0] source_icdf;
+    logic [14:0] update_operand;
+    logic [14:0] source_operand;
+    logic        update_zero;
+    logic        source_zero;
     logic [14:0] icdf;
     logic [14:0] operand;
-    logic        low_zero;
     logic        carry;
     logic [14:0] sum;
 
-    assign icdf = word[15*i +: 15];
+    assign update_icdf = update_word[15*i +: 15];
+    assign source_icdf = source_word[15*i +: 15];
 
     always_comb begin
-      operand  = '0;
-      low_zero = 1'b0;
+      update_operand = '0;
+      source_operand = '0;
+      update_zero    = 1'b0;
+      source_zero    = 1'b0;
       for (int r = 0; r < 5; r++) begin
-        if (rate[r]) begin
-          operand  = operand | ((~icdf) >> (r + 3)) | ({15{~below[i]}} << (12 - r));
-          low_zero = low_zero | ((icdf & ((15'd1 << (r + 3)) - 15'd1)) == 15'd0);
+        if (update_rate[r]) begin
+          update_operand = update_operand | ((~update_icdf) >> (r + 3)) | ({15{~below[i]}} << (12 - r));
+          update_zero    = update_zero | ((update_icdf & ((15'd1 << (r + 3)) - 15'd1)) == 15'd0);
+        end
+        if (source_rate[r]) begin
+          source_operand = source_operand | ((~source_icdf) >> (r + 3)) | ({15{~below[i]}} << (12 - r));
+          source_zero    = source_zero | ((source_icdf & ((15'd1 << (r + 3)) - 15'd1)) == 15'd0);
         end
       end
-      carry = below[i] ? low_zero : 1'b1;
-      sum   = icdf + operand + {14'b0, carry};
     end
+
+    assign icdf    = follow ? update_icdf : source_icdf;
+    assign operand = follow ? update_operand : source_operand;
+    assign carry   = !below[i] || (follow ? update_zero : source_zero);
+
+    prefix_adder u_adder (
+      .a    (icdf),
+      .b    (operand),
+      .carry(carry),
+      .sum  (sum)
+    );
 
     assign word_next[15*i +: 15] = (4'(i) < symbols_minus_one) ? sum : icdf;
   end

@@ -169,8 +169,8 @@ module lane #(
   logic         x_tracked;
   logic         x_update;
   logic         x_clear;
-  logic [234:0] x_word;
-  logic [4:0]   x_word_rate;
+  logic [224:0] x_icdf;
+  logic [3:0]   x_symbols_minus_one;
   logic [234:0] x_word_next;
   logic [4:0]   x_rate_next;
   logic [15:0]  x_width;
@@ -527,24 +527,27 @@ module lane #(
   assign x_clear   = x_valid && x_last;
 
   // Update loop: UR -> select -> update -> UR
-  assign x_word      = x_follow ? ur_word : x_source;
-  assign x_word_rate = x_follow ? ur_rate : x_rate;
+  assign x_icdf              = x_follow ? ur_word[224:0] : x_source[224:0];
+  assign x_symbols_minus_one = x_follow ? ur_word[234:231] : x_source[234:231];
 
   av1_update u_update (
-    .word     (x_word),
-    .rate     (x_word_rate),
-    .below    (x_below),
-    .word_next(x_word_next),
-    .rate_next(x_rate_next)
+    .update_word(ur_word),
+    .update_rate(ur_rate),
+    .source_word(x_source),
+    .source_rate(x_rate),
+    .follow     (x_follow),
+    .below      (x_below),
+    .word_next  (x_word_next),
+    .rate_next  (x_rate_next)
   );
 
   av1_interval u_interval (
-    .icdf  (x_word[224:0]),
+    .icdf  (x_icdf),
     .symbol(x_symbol),
     .width (x_width)
   );
 
-  assign x_range = x_av1 && (x_value > x_word[234:231]);
+  assign x_range = x_av1 && (x_value > x_symbols_minus_one);
 
   // HEVC state from the tag entry or the base field
   always_comb begin
