@@ -83,7 +83,7 @@ module lane_fifo #(
   assign head       = entry[read_pointer];
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst) write_count <= free);
-  assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_count <= free);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
 
 endmodule
