@@ -77,10 +77,12 @@ module desc_dispatch #(
   // Per-lane slots
   // --------------------------------------------------------------------------
 
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
+
   logic [LANES-1:0][SLOTS-1:0] lane_live;
   logic [LANES-1:0][SLOTS-1:0] lane_incoming;
   logic [LANES-1:0][3:0]       lane_count;
-  logic [LANES-1:0][3:0]       incoming_count;
+  logic [LANES-1:0][COUNT_BITS-1:0] incoming_count;
   logic [LANES-1:0]            lane_write;
 
   always_comb begin
@@ -96,7 +98,7 @@ module desc_dispatch #(
           lane_incoming[l][j] = 1'b0;
         end
         lane_count[l]     = lane_count[l] + 4'(lane_live[l][j]);
-        incoming_count[l] = incoming_count[l] + 4'(lane_incoming[l][j]);
+        incoming_count[l] = incoming_count[l] + COUNT_BITS'(lane_incoming[l][j]);
       end
       lane_write[l] = (|lane_live[l]) && (lane_count[l] <= fifo_free[l]);
     end
@@ -153,36 +155,42 @@ module desc_dispatch #(
   // Ready prediction
   // --------------------------------------------------------------------------
 
-  // The lane's free count can only grow beyond the pessimistic value, because
-  // its pops are not known here. A beat every cycle still fits while every
-  // lane keeps room for its own slots.
-  logic [LANES-1:0][3:0] pessimistic_free;
-  logic [LANES-1:0][3:0] next_count;
-  logic [LANES-1:0]      lane_fits;
-  logic [LANES-1:0]      lane_ready_next;
+  // The lane's free count is known only at the start of the cycle, so the
+  // prediction leaves out this cycle's pops. A beat is taken only when every
+  // waiting lane writes, so the slots for lane l in the next cycle fit when
+  // waiting plus incoming slots fit in this cycle's free count. The compares
+  // are made for every incoming count, and the beat only selects one.
+  logic [LANES-1:0][SLOTS:0] fits_with;
+  logic [LANES-1:0][SLOTS:0] room_with;
+  logic [LANES-1:0]          fits_taken;
+  logic [LANES-1:0]          fits_kept;
+  logic [LANES-1:0]          room_taken;
+  logic [LANES-1:0]          room_kept;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      pessimistic_free[l] = fifo_free[l] - (lane_write[l] ? lane_count[l] : 4'd0);
-      if (beat_take) begin
-        next_count[l] = incoming_count[l];
-      end else if (lane_write[l]) begin
-        next_count[l] = '0;
-      end else begin
-        next_count[l] = lane_count[l];
+      for (int n = 0; n <= SLOTS; n++) begin
+        fits_with[l][n] = 5'(lane_count[l]) + 5'(n) <= 5'(fifo_free[l]);
+        room_with[l][n] = 5'(lane_count[l]) + 5'(n) + 5'(slots_of_lane(l)) <= 5'(fifo_free[l]);
       end
-      lane_fits[l]       = next_count[l] <= pessimistic_free[l];
-      lane_ready_next[l] = 5'(next_count[l]) + 5'(slots_of_lane(l)) <= 5'(pessimistic_free[l]);
+      fits_taken[l] = fits_with[l][incoming_count[l]];
+      room_taken[l] = room_with[l][incoming_count[l]];
+      fits_kept[l]  = fits_with[l][0];
+      room_kept[l]  = room_with[l][0];
     end
   end
 
+  // desc_valid only selects between the two outcomes
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_ready      <= 1'b0;
       desc_lane_ready <= '0;
+    end else if (beat_take) begin
+      desc_ready      <= accept_enable && (&fits_taken);
+      desc_lane_ready <= room_taken;
     end else begin
-      desc_ready      <= accept_enable && (&lane_fits);
-      desc_lane_ready <= lane_ready_next;
+      desc_ready      <= accept_enable && (&fits_kept);
+      desc_lane_ready <= room_kept;
     end
   end
 
