@@ -3,10 +3,11 @@
 // Costing lane: FIFO, tags, AV1 window, update and accumulate
 // ==========================================================================
 
-// LANE_ID names the instance only; nothing in the lane depends on it
-/* verilator lint_off UNUSEDPARAM */
 module lane #(
+  // LANE_ID only names the instance
+  /* verilator lint_off UNUSEDPARAM */
   parameter int LANE_ID = 0,
+  /* verilator lint_on UNUSEDPARAM */
   parameter int SLOTS   = 2
 ) (
   input  logic                   clk,
@@ -50,8 +51,6 @@ module lane #(
   output logic                   bank_wait_event,
   output logic                   overlay_wait_event
 );
-
-/* verilator lint_on UNUSEDPARAM */
 
   // Write-back entries of the AV1 window
   localparam int W = 4;
@@ -526,10 +525,7 @@ module lane #(
   assign x_update  = x_tracked && !x_last;
   assign x_clear   = x_valid && x_last;
 
-  // Update loop: UR -> select -> update -> UR
-  assign x_icdf              = x_follow ? ur_word[224:0] : x_source[224:0];
-  assign x_symbols_minus_one = x_follow ? ur_word[234:231] : x_source[234:231];
-
+  // Update loop: UR -> select -> update -> UR, the select inside the update
   av1_update u_update (
     .update_word(ur_word),
     .update_rate(ur_rate),
@@ -540,6 +536,10 @@ module lane #(
     .word_next  (x_word_next),
     .rate_next  (x_rate_next)
   );
+
+  // Interval and range from the state before the update
+  assign x_icdf              = x_follow ? ur_word[224:0] : x_source[224:0];
+  assign x_symbols_minus_one = x_follow ? ur_word[234:231] : x_source[234:231];
 
   av1_interval u_interval (
     .icdf  (x_icdf),
