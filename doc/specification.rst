@@ -154,9 +154,11 @@ cycle is decided in I:
 
 No read of a word is made before its pending write, because a context in EV
 is forwarded and is never read. A burst of one context, rotations within
-the window and first touches run at one per cycle. A rotation through more
-than W + 2 contexts needs a read and a write for every symbol and runs at
-0.5 per cycle.
+the window and first touches run at one per cycle. A rotation through up to
+W + 3 contexts (7 at W = 4) also runs at one per cycle: the oldest context
+is still in WB3 when it reaches I and in EV when it reaches R, while EV is
+written in every cycle under rule 1. A rotation through more contexts needs
+a read and a write for every symbol and runs at 0.5 per cycle.
 
 The window size W = 4 is set from the reuse distances of the model's
 syntax-shaped AV1 candidates (section 9).
@@ -260,9 +262,10 @@ The floorplan and its derivation are filled in from the first synthesis.
 The window size W decides how often an AV1 symbol needs an overlay read. For
 an AV1 symbol that revisits a context in its candidate, let d be the number
 of distinct other AV1 contexts used since that context's previous use. A
-revisit with d up to W is found in UR or WB, one with d = W + 1 is found in
-EV unless EV has been written, and one with a larger d is read from the
-overlay and costs a cycle of the single port.
+revisit with d up to W is found in UR or WB, and one with d = W + 1 or
+W + 2 is found in EV in steady rotation (3.3). The estimate below counts
+every revisit with d > W + 1 as a read that costs a cycle of the single
+port, so it errs on the side of loss.
 
 The model's syntax-shaped traffic (model/reuse.py, 40,000 candidates, half
 AV1 and half HEVC, seed 7001, 213,970 AV1 revisits) gives the distribution
