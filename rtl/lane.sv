@@ -800,22 +800,22 @@ module lane #(
   // ------------------------------------------------------------------------
 
   // A last descriptor issues only under the token, once per grant
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) last_issue |-> token_held);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) last_issue && !token_request |=> !token_held);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !last_issue || token_held);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(last_issue && !token_request) || !token_held);
 
   // One overlay access per cycle
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(overlay_read && ev_write));
 
   // No live EV entry is overwritten unwritten
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ev_load |-> !ev_live || ev_write || x_at_ev);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !ev_load || !ev_live || ev_write || x_at_ev);
 
   // Forwarding stays inside the candidate
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    r_valid && r_av1 && r_hit && r_found |-> r_forward_parity == r_parity);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) r_valid && r_follow |-> x_parity == r_parity);
+    !(r_valid && r_av1 && r_hit && r_found) || r_forward_parity == r_parity);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(r_valid && r_follow) || x_parity == r_parity);
 
   // A hit found neither in the window nor in X was read from the overlay
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    r_valid && r_av1 && r_hit && !r_found && !r_follow |-> r_read);
+    !(r_valid && r_av1 && r_hit && !r_found && !r_follow) || r_read);
 
 endmodule

@@ -84,6 +84,6 @@ module lane_fifo #(
 
   // Checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0) write_count <= free);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !pop || head_valid);
 
 endmodule

@@ -95,7 +95,7 @@ module tag_array (
   assign state = entry_state[state_index];
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(match));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) allocate && !clear |-> !valid[allocate_index]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (match & (match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && !clear) || !valid[allocate_index]);
 
 endmodule
