@@ -1,0 +1,106 @@
+# ==========================================================================
+# Makefile
+# Build stages of drawknife from RTL to placed layout
+# ==========================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+BUILD       := build
+RTL_DIR     ?= rtl
+RTL         := $(sort $(wildcard $(RTL_DIR)/*.sv))
+FUNC_SDC    := constraints/func.sdc
+SHIFT_SDC   := constraints/shift.sdc
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl
+FLOORPLAN   := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE       := flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl
+GROUTE      := flow/global_route.tcl flow/report_paths.tcl
+
+PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
+
+.PHONY: all synth floorplan place global_route images check cts route signoff clean FORCE
+
+all: place
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on new dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(BUILD)/synth/inputs.stamp: FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+
+$(BUILD)/floorplan/inputs.stamp: $(BUILD)/synth/drawknife.v FORCE
+	$(call stamp,$< $(FUNC_SDC) $(FLOW_COMMON) $(FLOORPLAN))
+
+$(BUILD)/place/inputs.stamp: $(BUILD)/floorplan/drawknife.def FORCE
+	$(call stamp,$< $(FUNC_SDC) $(FLOW_COMMON) $(PLACE))
+
+$(BUILD)/global_route/inputs.stamp: $(BUILD)/place/drawknife.def FORCE
+	$(call stamp,$< $(FUNC_SDC) $(FLOW_COMMON) $(GROUTE))
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+synth: $(BUILD)/synth/drawknife.v
+$(BUILD)/synth/drawknife.v: $(BUILD)/synth/inputs.stamp
+	$(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(FUNC_SDC) $(RTL) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+
+floorplan: $(BUILD)/floorplan/drawknife.def
+$(BUILD)/floorplan/drawknife.def: $(BUILD)/floorplan/inputs.stamp
+	FLOW_NETLIST=$(BUILD)/synth/drawknife.v FLOW_OUT=$(@D) \
+	    $(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@cat $(@D)/outline.rpt
+
+place: $(BUILD)/place/drawknife.def
+$(BUILD)/place/drawknife.def: $(BUILD)/place/inputs.stamp
+	FLOW_IN=$(BUILD)/floorplan FLOW_OUT=$(@D) \
+	    $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	@cat $(@D)/timing.rpt
+
+global_route: $(BUILD)/global_route/drawknife.guide
+$(BUILD)/global_route/drawknife.guide: $(BUILD)/global_route/inputs.stamp
+	FLOW_IN=$(BUILD)/place FLOW_OUT=$(@D) \
+	    $(LAYOUT) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || { tail -20 $(@D)/global_route.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(@D)/global_route.log | tee $(@D)/overflow.rpt
+
+# --------------------------------------------------------------------------
+# Pictures and checks
+# --------------------------------------------------------------------------
+
+images: $(BUILD)/place/placed.png $(BUILD)/global_route/congestion.png
+
+$(BUILD)/place/placed.png: $(BUILD)/place/drawknife.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_OUT=$(abspath $@) $(PICTURE) flow/image.tcl > $(@D)/image.log 2>&1
+	@test -s $@
+
+$(BUILD)/global_route/congestion.png: $(BUILD)/place/drawknife.def flow/congestion_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_OUT=$(abspath $@) $(PICTURE) flow/congestion_image.tcl > $(@D)/image.log 2>&1
+	@test -s $@
+
+check:
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/drawknife.def $(LAYOUT) flow/check_floorplan.tcl
+	CHECK_STAGE=place     CHECK_DEF=$(BUILD)/place/drawknife.def     $(LAYOUT) flow/check_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# Later stages
+# --------------------------------------------------------------------------
+
+cts route signoff:
+	@echo "$@: this stage is not written yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/global_route
