@@ -43,6 +43,7 @@ module drawknife_tb;
   localparam int PACK_FULL   = 0;
   localparam int PACK_RANDOM = 1;
   localparam int PACK_GREEDY = 2;
+  localparam int PACK_FILE   = 3;
 
   localparam int LANE_FREE    = 0;
   localparam int LANE_BURST   = 1;
@@ -216,6 +217,7 @@ module drawknife_tb;
   // candidates of the case read last, per lane in order
   int           case_cands   [LANES][$];
   int           case_image;
+  logic [7:0]   case_plan    [$];
   int           case_image2;
 
   function automatic int find_image();
@@ -301,15 +303,22 @@ module drawknife_tb;
       read_image({folder, "load2.hex"}, case_image2);
     end
 
-    // lane streams
+    // lane streams, and the slot filling of each beat for replay
+    case_plan.delete();
     for (int beat = 0; beat < beat_count; beat++) begin
+      logic [7:0] plan;
       if ($isunknown(file_beats[beat]))
         abort_run($sformatf("vectors: %sbeats.hex line %0d unreadable", folder, beat + 1));
+      plan = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         logic [31:0] descriptor;
         descriptor = file_beats[beat][32*slot +: 32];
-        if (descriptor[31:30] != 2'd0) stream[slot % LANES].push_back(descriptor);
+        if (descriptor[31:30] != 2'd0) begin
+          stream[slot % LANES].push_back(descriptor);
+          plan[2 * (slot % LANES) + slot / LANES] = 1'b1;
+        end
       end
+      case_plan.push_back(plan);
     end
 
     // expected results sorted by lane
@@ -388,6 +397,7 @@ module drawknife_tb;
   int          watchdog_cycles;
 
   // sender state
+  logic [7:0]  plan_q        [$];
   int          send_q        [LANES][$];
   int          send_pos      [LANES];
   bit          beat_held;
@@ -437,6 +447,7 @@ module drawknife_tb;
 
   // statistics
   int unsigned desc_total;
+  int unsigned beats_taken;
   int unsigned results_total;
   int unsigned lane_results  [LANES];
   int unsigned first_beat_cycle;
@@ -551,6 +562,28 @@ module drawknife_tb;
     for (int index = 0; index < SLOTS; index++)
       slot[index] = scramble ? (random32() & 32'h3FFF_FFFF) : 32'd0;
     any = 0;
+    if (pack_mode == PACK_FILE) begin
+      offered = 0;
+      if (plan_q.size() == 0) return;
+      for (int lane = 0; lane < LANES; lane++) begin
+        wanted = plan_q[0][2*lane] + plan_q[0][2*lane + 1];
+        if (lane_sendable(lane, wanted) != wanted) return;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        count = 0;
+        for (int half = 0; half < 2; half++) begin
+          if (plan_q[0][2*lane + half]) begin
+            void'(lane_peek(lane, count, descriptor, first, last, id));
+            slot[lane + LANES * half] = scramble ? scrambled(descriptor) : descriptor;
+            count++;
+          end
+        end
+        beat_count[lane] = count;
+      end
+      offered = 1;
+      for (int index = 0; index < SLOTS; index++) beat_data[32*index +: 32] = slot[index];
+      return;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       upper_only = 0;
       if (pack_mode == PACK_FULL) begin
@@ -627,6 +660,8 @@ module drawknife_tb;
         lane_advance(lane);
       end
     end
+    if (pack_mode == PACK_FILE) void'(plan_q.pop_front());
+    beats_taken++;
     if (!first_beat_seen) begin
       first_beat_seen  = 1;
       first_beat_cycle = cycle;
@@ -720,6 +755,7 @@ module drawknife_tb;
       drain_est[lane]  = 0;
     end
     beat_held       = 0;
+    plan_q.delete();
     result_stalled  = 0;
     load_state      = LOAD_IDLE;
     load_done_cycle = 0;
@@ -783,6 +819,8 @@ module drawknife_tb;
                         ready_now, load_ready_now, valid_now));
       if ($isunknown(lanes_ready))
         error($sformatf("unknown value on desc_lane_ready %b", lanes_ready));
+      if (scan_out !== '0)
+        error($sformatf("scan_out %03h in functional mode", scan_out));
       if (ready_now === 1'b1 && load_ready_now === 1'b1)
         error("desc_ready and load_ready high together");
       if (rst_n === 1'b0 && reset_flushed && (ready_now !== 1'b0 || load_ready_now !== 1'b0 || valid_now !== 1'b0))
@@ -981,13 +1019,21 @@ module drawknife_tb;
 
   task automatic queue_case();
     for (int lane = 0; lane < LANES; lane++)
-      foreach (case_cands[lane][index]) send_q[lane].push_back(case_cands[lane][index]);
+      for (int index = 0; index < case_cands[lane].size(); index++)
+        send_q[lane].push_back(case_cands[lane][index]);
+  endtask
+
+  // Replays the case beat for beat; the lanes must have nothing queued
+  task automatic queue_case_as_file();
+    if (!all_sent()) error("bench: beat replay queued behind other traffic");
+    queue_case();
+    for (int index = 0; index < case_plan.size(); index++) plan_q.push_back(case_plan[index]);
   endtask
 
   function automatic int lane_total(input int lane);
     int total;
     total = 0;
-    foreach (send_q[lane][index]) total += cand_length[send_q[lane][index]];
+    for (int index = 0; index < send_q[lane].size(); index++) total += cand_length[send_q[lane][index]];
     return total - send_pos[lane];
   endfunction
 
@@ -1014,7 +1060,7 @@ module drawknife_tb;
       end
       best_index = -1;
       best_peak  = total[busiest];
-      foreach (send_q[busiest][index]) begin
+      for (int index = 0; index < send_q[busiest].size(); index++) begin
         length = cand_length[send_q[busiest][index]];
         peak   = (total[busiest] - length > total[idlest] + length) ? total[busiest] - length
                  : total[idlest] + length;
@@ -1355,16 +1401,24 @@ module drawknife_tb;
 
     // Each pass first runs a different number of the case's own candidates on
     // every lane, so the bank and token pointers meet it in another phase.
+    // Even passes replay the case beat for beat, odd ones re-pack it.
     read_case("deadlock", 0);
     load_image_now(case_image);
-    for (int pass = 0; pass < 5; pass++) begin
+    for (int pass = 0; pass < 6; pass++) begin
+      pack_mode = PACK_FULL;
       for (int lane = 0; lane < LANES; lane++)
         for (int index = 0; index < (pass + lane) % LANES; index++)
           send_q[lane].push_back(case_cands[lane % 2][(pass + index) % case_cands[lane % 2].size()]);
       wait_drained("deadlock warm-up", 2000);
-      queue_case();
+      if (pass % 2 == 0) begin
+        pack_mode = PACK_FILE;
+        queue_case_as_file();
+      end else begin
+        queue_case();
+      end
       wait_drained($sformatf("deadlock pass %0d", pass), 5000);
     end
+    pack_mode = PACK_FULL;
     $display("INFO: worst delay from last descriptor to result %0d cycles", worst_delay);
   endtask
 
@@ -1437,7 +1491,8 @@ module drawknife_tb;
     logic [31:0] expected;
     watchdog_cycles = 60000;
 
-    // (a) load_valid meeting descriptor beats
+    // (a) load_valid against one descriptor beat into an idle block, the beat
+    // from one cycle ahead of load_valid to three cycles after it
     read_case("loadswap", 1);
     image_a = case_image;
     image_b = case_image2;
@@ -1445,19 +1500,23 @@ module drawknife_tb;
     pack_mode = PACK_FULL;
     queue_case();
     traffic_on = 1;
-    wait_cycles(40);
-
-    pause_new = 1;
-    wait_quiet("loadswap pause", 2000);
-    pause_new = 0;
-    swap_load(image_b, ARM_WITH_BEAT, 0, "load with a beat");
-    wait_cycles(30);
-
-    pause_new = 1;
-    wait_quiet("loadswap pause", 2000);
-    pause_new = 0;
-    swap_load(image_a, ARM_AFTER_BEAT, 0, "load after a beat");
-    wait_cycles(30);
+    wait_cycles(20);
+    for (int offset = -1; offset <= 3; offset++) begin
+      int unsigned beats;
+      pause_new = 1;
+      wait_quiet("pause ahead of a load", 2000);
+      wait_cycles(4);
+      for (int lane = 0; lane < LANES; lane++) lane_start_at[lane] = cycle + 1 + ((offset < 0) ? 0 : offset);
+      beats = beats_taken;
+      request_load((offset % 2 == 0) ? image_b : image_a, LOAD_BEATS, (offset < 0) ? ARM_AFTER_BEAT : ARM_NOW);
+      pause_new = 0;
+      while (beats_taken == beats && !beat_held) @(posedge clk);
+      pause_new = 1;
+      wait_load($sformatf("load with a beat %0d cycles after load_valid", offset), 4 * LOAD_BEATS);
+      pause_new = 0;
+      wait_cycles(12);
+    end
+    for (int lane = 0; lane < LANES; lane++) lane_start_at[lane] = 0;
 
     keep_queued(400);
     pack_mode   = PACK_RANDOM;
@@ -1498,7 +1557,9 @@ module drawknife_tb;
     traffic_on = 1;
     wait_cycles(30);
     request_load(image_a, LOAD_BEATS, ARM_NOW);
-    wait_cycles(100);
+    wait_cycles(20);
+    read_check("STATUS while a load waits", REG_STATUS, 32'h9, 32'hD);
+    wait_cycles(40);
     if (load_index != 0) error("load taken during continuous traffic");
     pause_new = 1;
     wait_quiet("pause for load", 2000);
@@ -1527,9 +1588,21 @@ module drawknife_tb;
     read_check("ERRORS", REG_ERRORS, 32'h3, 32'h3);
     wait_cycles(50);
     read_check("STATUS", REG_STATUS, 32'h0, 32'h1);
-    load_image_now(image_a);
+    request_load(image_a, LOAD_BEATS, ARM_NOW);
+    while (load_index < 50) @(posedge clk);
+    read_value("STATUS", REG_STATUS, value);
+    if (load_index > LOAD_BEATS - 16)
+      error("bench: STATUS read outlasted the load");
+    else if ((value & 32'hD) !== 32'h4)
+      error($sformatf("STATUS reads %08h in the middle of a load after a failed one, expected LOADING without LOADED", value));
+    wait_load("complete load after failed ones", 4 * LOAD_BEATS);
     pack_mode = PACK_FULL;
     wait_drained("traffic after loads", 10000);
+
+    // sequence numbers wrap at 256
+    for (int pass = 0; pass < 3; pass++) queue_case();
+    wait_drained("loadswap to wrap the sequence numbers", 10000);
+    if (lane_seq[0] <= 256) error("bench: sequence numbers did not wrap");
 
     read_check("LOADS", REG_LOADS, loads_complete, 32'hFFFF_FFFF);
     read_check("LOAD_WAIT", REG_LOAD_WAIT, load_wait_count, 32'hFFFF_FFFF);
