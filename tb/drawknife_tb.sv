@@ -276,7 +276,6 @@ module drawknife_tb;
     int        beat_count;
     int        result_count;
     int        lane;
-    int        first_id;
     logic [31:0] stream   [LANES][$];
     logic [63:0] expected [LANES][$];
     logic [63:0] expected2[LANES][$];
@@ -344,7 +343,6 @@ module drawknife_tb;
       case_cands[lane].delete();
       count  = 0;
       length = 0;
-      first_id = cand_start.size();
       for (int index = 0; index < stream[lane].size(); index++) begin
         store_desc.push_back(stream[lane][index]);
         length++;
@@ -440,7 +438,6 @@ module drawknife_tb;
 
   // reset tracking
   int unsigned reset_fall;
-  int unsigned reset_rise;
   bit          reset_flushed;
   bit          core_checks_on;
   bit          apb_checks_on;
@@ -566,7 +563,7 @@ module drawknife_tb;
       offered = 0;
       if (plan_q.size() == 0) return;
       for (int lane = 0; lane < LANES; lane++) begin
-        wanted = plan_q[0][2*lane] + plan_q[0][2*lane + 1];
+        wanted = int'(plan_q[0][2*lane]) + int'(plan_q[0][2*lane + 1]);
         if (lane_sendable(lane, wanted) != wanted) return;
       end
       for (int lane = 0; lane < LANES; lane++) begin
@@ -648,7 +645,7 @@ module drawknife_tb;
     end
   endtask
 
-  task automatic commit_beat(input logic [LANES-1:0] lanes_ready);
+  task automatic commit_beat();
     logic [31:0] descriptor;
     bit          first;
     bit          last;
@@ -807,8 +804,7 @@ module drawknife_tb;
       reset_fall    = cycle;
       reset_flushed = 0;
     end else if (!core_reset_hold && rst_n === 1'b0) begin
-      rst_n      = 1'b1;
-      reset_rise = cycle;
+      rst_n = 1'b1;
     end
     if (!reset_flushed && cycle >= reset_fall + 4) flush_after_reset();
 
@@ -883,7 +879,7 @@ module drawknife_tb;
       beat_held  = 0;
     end else if (beat_held) begin
       if (ready_now === 1'b1) begin
-        commit_beat(lanes_ready);
+        commit_beat();
         beat_held = 0;
       end
     end else begin
@@ -894,7 +890,7 @@ module drawknife_tb;
       desc_valid = offered;
       if (offered) begin
         desc_data = beat_data;
-        if (ready_now === 1'b1) commit_beat(lanes_ready);
+        if (ready_now === 1'b1) commit_beat();
         else                    beat_held = 1;
       end else begin
         desc_data = scramble ? {8{random32()}} : '0;
@@ -1488,7 +1484,6 @@ module drawknife_tb;
     int          taken_at_start;
     int unsigned paused_at;
     logic [31:0] value;
-    logic [31:0] expected;
     watchdog_cycles = 60000;
 
     // (a) load_valid against one descriptor beat into an idle block, the beat
@@ -1571,7 +1566,6 @@ module drawknife_tb;
     wait_drained("loadswap after load", 10000);
 
     // (d) short and long loads
-    expected = 32'h3;
     read_check("STATUS", REG_STATUS, 32'h3, 32'hF);
     request_load(image_a, 100, ARM_NOW);
     wait_load("short load", 1000);
@@ -1745,9 +1739,7 @@ module drawknife_tb;
 
   task automatic run_apb_reset();
     logic [31:0] value;
-    logic [31:0] taken_at_start;
     bit          slverr;
-    int          access_cycles;
     int unsigned sent;
     int unsigned taken;
     watchdog_cycles = 60000;
