@@ -390,6 +390,7 @@ module drawknife_tb;
   bit          core_reset_hold;
   int          delay_limit;
   int          latency_limit;
+  bit          exact_latency;
   bit [LANES-1:0] rate_lanes;
   bit          load_ready_forbidden;
   int          watchdog_cycles;
@@ -711,6 +712,10 @@ module drawknife_tb;
       error($sformatf("lane %0d result %0d cycles after its last descriptor was taken, below %0d",
                       lane, delay, PORT_LATENCY));
     if (delay > worst_delay) worst_delay = delay;
+    if (exact_latency && expected.first_cycle == expected.last_cycle && expected.symbols <= 2
+        && delay != PORT_LATENCY + int'(expected.symbols) - 1)
+      error($sformatf("lane %0d candidate %0d of %0d descriptors in one beat into an idle lane: result after %0d cycles, not %0d",
+                      lane, expected.candidate, expected.symbols, delay, PORT_LATENCY + int'(expected.symbols) - 1));
     if (delay_limit > 0 && delay > delay_limit)
       error($sformatf("lane %0d candidate %0d result %0d cycles after its last descriptor, limit %0d",
                       lane, expected.candidate, delay, delay_limit));
@@ -1231,6 +1236,7 @@ module drawknife_tb;
     ready_percent   = 100;
     delay_limit     = 0;
     latency_limit   = 0;
+    exact_latency   = 0;
     rate_lanes      = '0;
     load_state      = LOAD_IDLE;
     state_image     = -1;
@@ -1354,6 +1360,15 @@ module drawknife_tb;
     // result_latency: worst over candidates of
     // res_valid cycle - cycle of the beat with the last descriptor - 3
     $display("FIGURE result_latency %0d", worst_latency);
+
+    // One lane at a time, a candidate sent whole into an idle lane meets no
+    // other lane at a bank or at the end token, so its latency is exact.
+    exact_latency = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < case_cands[lane].size(); index++)
+        send_q[lane].push_back(case_cands[lane][index]);
+      wait_drained($sformatf("latency on lane %0d alone", lane), 5000);
+    end
   endtask
 
   // ------------------------------------------------------------------------
