@@ -19,7 +19,7 @@ GROUTE      := flow/global_route.tcl flow/report_paths.tcl
 
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
-.PHONY: all synth floorplan place global_route images check cts route signoff clean FORCE
+.PHONY: all synth floorplan place global_route images figure check cts route signoff clean FORCE
 
 all: place
 
@@ -81,7 +81,14 @@ $(BUILD)/global_route/drawknife.guide: $(BUILD)/global_route/inputs.stamp
 
 images: $(BUILD)/place/placed.png $(BUILD)/global_route/congestion.png
 
-$(BUILD)/place/placed.png: $(BUILD)/place/drawknife.def flow/image.tcl
+# The committed figure is drawn coarser to stay small.
+figure: $(BUILD)/place/drawknife.def flow/image.tcl flow/units.tcl
+	@mkdir -p doc/figures
+	IMAGE_DEF=$< IMAGE_OUT=$(abspath doc/figures/placed.png) IMAGE_RESOLUTION=0.4 \
+	    $(PICTURE) flow/image.tcl > $(BUILD)/place/figure.log 2>&1
+	@test -s doc/figures/placed.png
+
+$(BUILD)/place/placed.png: $(BUILD)/place/drawknife.def flow/image.tcl flow/units.tcl
 	IMAGE_DEF=$< IMAGE_OUT=$(abspath $@) $(PICTURE) flow/image.tcl > $(@D)/image.log 2>&1
 	@test -s $@
 

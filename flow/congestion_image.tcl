@@ -24,6 +24,7 @@ gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/*"           visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
 
 set block [ord::get_db_block]

@@ -239,7 +239,9 @@ foreach pin $sinks {
     $pin connect $enable_net
 }
 
-puts "Scan: $total flops in $scan_chains chains, $lockups lockup latches, scan_en tree of $level levels"
+set first_stages [llength [lsearch -all [lmap flop $flops {set first_stage($flop)}] 1]]
+puts "Scan: $total flops in $scan_chains chains, $lockups lockup latches,\
+      $first_stages synchronizer first stages off the chain ends, scan_en tree of $level levels"
 set out [open $::env(FLOW_OUT)/scan_chains.rpt w]
 puts $out "chain  length  domains  first .. last"
 puts $out [join $report \n]
