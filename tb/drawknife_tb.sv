@@ -22,6 +22,10 @@ module drawknife_tb;
   localparam int APB_TIMEOUT    = 64;
   localparam int MAX_REPORTS    = 30;
 
+  // Wide vector words are preset to this pattern, which no file line holds,
+  // to find files that are missing or short even in a two-state simulator.
+  localparam logic [255:0] UNREAD = {8{32'hDEAD_BEEF}};
+
   // lanes of the rotation case that rotate through six contexts
   localparam logic [3:0] ROTATION_LANES = 4'b0111;
 
@@ -232,13 +236,14 @@ module drawknife_tb;
   endfunction
 
   task automatic read_image(input string path, output int image);
-    for (int beat = 0; beat < LOAD_BEATS; beat++) file_load[beat] = '1;
-    file_load[LOAD_BEATS - 1] = '0;
+    for (int beat = 0; beat < LOAD_BEATS; beat++) file_load[beat] = UNREAD;
     $readmemh(path, file_load);
     image = -1;
-    if (file_load[LOAD_BEATS - 1] === '0 && file_load[0] === '1) begin
-      error($sformatf("vectors: %s missing or short", path));
-      return;
+    for (int beat = 0; beat < LOAD_BEATS; beat++) begin
+      if (file_load[beat] === UNREAD || $isunknown(file_load[beat])) begin
+        error($sformatf("vectors: %s missing or short", path));
+        return;
+      end
     end
     image = find_image();
     if (image >= 0) return;
@@ -292,7 +297,7 @@ module drawknife_tb;
       abort_run($sformatf("vectors: %scounts.hex missing or out of range", folder));
     end
 
-    for (int beat = 0; beat < beat_count; beat++) file_beats[beat] = 'x;
+    for (int beat = 0; beat < beat_count; beat++) file_beats[beat] = UNREAD;
     $readmemh({folder, "beats.hex"}, file_beats, 0, beat_count - 1);
     read_expect_file({folder, "expect.hex"}, result_count, 0);
     read_image({folder, "load.hex"}, case_image);
@@ -306,7 +311,7 @@ module drawknife_tb;
     case_plan.delete();
     for (int beat = 0; beat < beat_count; beat++) begin
       logic [7:0] plan;
-      if ($isunknown(file_beats[beat]))
+      if ($isunknown(file_beats[beat]) || file_beats[beat] === UNREAD)
         abort_run($sformatf("vectors: %sbeats.hex line %0d unreadable", folder, beat + 1));
       plan = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -432,6 +437,8 @@ module drawknife_tb;
   int          load_total;
   int          load_index;
   int          load_arm;
+  int          load_gap_percent;
+  bit          load_held;
   int unsigned load_done_cycle;
   int          loads_complete;
   int unsigned load_wait_count;
@@ -536,13 +543,21 @@ module drawknife_tb;
     return count;
   endfunction
 
-  // Ignored fields carry noise in random traffic
+  // Fields that no costing rule reads carry noise in random traffic
   function automatic logic [31:0] scrambled(input logic [31:0] descriptor);
     logic [31:0] noise;
     noise = random32();
     descriptor[28:16] = noise[28:16];
     descriptor[11:10] = noise[11:10];
-    if (descriptor[31:30] == 2'd3) descriptor[9] = noise[9];
+    case (descriptor[31:30])
+      2'd1: descriptor[15:13] = noise[15:13];
+      2'd2: begin
+        descriptor[15:12] = noise[15:12];
+        descriptor[9:0]   = noise[9:0];
+      end
+      2'd3: descriptor[9] = noise[9];
+      default: ;
+    endcase
     return descriptor;
   endfunction
 
@@ -760,6 +775,7 @@ module drawknife_tb;
     plan_q.delete();
     result_stalled  = 0;
     load_state      = LOAD_IDLE;
+    load_held       = 0;
     load_done_cycle = 0;
     loaded          = 0;
     state_image     = -1;
@@ -861,9 +877,7 @@ module drawknife_tb;
             stretch_low        = 1;
             stretch_left       = random_range(150, 400);
             stretch_stall_seen = 0;
-            stretch_queued     = 0;
-            for (int lane = 0; lane < LANES; lane++)
-              stretch_queued += send_q[lane].size() * 2;
+            stretch_queued     = queued_descriptors();
           end
         end
         stretch_left--;
@@ -913,13 +927,18 @@ module drawknife_tb;
             || (load_arm == ARM_AFTER_BEAT && beat_committed_before))
           load_state = LOAD_ACTIVE;
       end
-      if (load_state == LOAD_ACTIVE) begin
+      if (load_state == LOAD_ACTIVE && !load_held && load_index > 0 && load_gap_percent > 0
+          && random_below(100) < load_gap_percent) begin
+        load_valid = 1'b0;
+        load_last  = 1'b0;
+      end else if (load_state == LOAD_ACTIVE) begin
         if (verbose && (load_index == 0 || load_index >= load_total - 1))
           $display("LOAD cycle %0d beat %0d of %0d load_ready %b desc_ready %b", cycle, load_index,
                    load_total, load_ready_now, ready_now);
         load_valid = 1'b1;
         load_last  = (load_index == load_total - 1);
         load_data  = (load_index < LOAD_BEATS) ? images[load_image][load_index] : {8{random32()}};
+        load_held  = (load_ready_now !== 1'b1);
         if (load_ready_now === 1'b1) begin
           if (load_index == 0) state_image = -1;
           load_index++;
@@ -1239,6 +1258,7 @@ module drawknife_tb;
     exact_latency   = 0;
     rate_lanes      = '0;
     load_state      = LOAD_IDLE;
+    load_gap_percent = 0;
     state_image     = -1;
     reset_fall      = 0;
     reset_flushed   = 0;
@@ -1597,6 +1617,7 @@ module drawknife_tb;
     read_check("ERRORS", REG_ERRORS, 32'h3, 32'h3);
     wait_cycles(50);
     read_check("STATUS", REG_STATUS, 32'h0, 32'h1);
+    load_gap_percent = 10;
     request_load(image_a, LOAD_BEATS, ARM_NOW);
     while (load_index < 50) @(posedge clk);
     read_value("STATUS", REG_STATUS, value);
@@ -1605,6 +1626,7 @@ module drawknife_tb;
     else if ((value & 32'hD) !== 32'h4)
       error($sformatf("STATUS reads %08h in the middle of a load after a failed one, expected LOADING without LOADED", value));
     wait_load("complete load after failed ones", 4 * LOAD_BEATS);
+    load_gap_percent = 0;
     pack_mode = PACK_FULL;
     wait_drained("traffic after loads", 10000);
 
@@ -1880,7 +1902,9 @@ module drawknife_tb;
                   REG_OVER_CONF, REG_LOAD_WAIT, REG_LOADS};
 
     read_case("random", 0);
+    load_gap_percent = 20;
     load_image_now(case_image);
+    load_gap_percent = 0;
     pack_mode          = PACK_RANDOM;
     gap_percent        = 15;
     empty_beat_percent = 5;
