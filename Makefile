@@ -19,7 +19,8 @@ GROUTE      := flow/global_route.tcl flow/report_paths.tcl
 
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
-.PHONY: all synth floorplan place global_route images figure check cts route signoff clean FORCE
+.PHONY: all synth floorplan place global_route images figure check cts route signoff clean FORCE \
+        test test-model test-vectors test-function test-flow test-floorplan test-early
 
 all: place
 
@@ -100,6 +101,43 @@ $(BUILD)/global_route/congestion.png: $(BUILD)/place/drawknife.def flow/congesti
 check:
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/drawknife.def $(LAYOUT) flow/check_floorplan.tcl
 	CHECK_STAGE=place     CHECK_DEF=$(BUILD)/place/drawknife.def     $(LAYOUT) flow/check_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+SIGNOFF      := signoff run signoff/drawknife.toml -j 8
+CI_FUNCTION  := lock,design,bench
+CI_CHECKS    := test-model test-vectors test-function test-flow test-floorplan test-early
+
+# Each check runs even when an earlier one failed; the last line counts them.
+test:
+	@pass=0; fail=0; failed=""; \
+	for check in $(CI_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); \
+	    else fail=$$((fail + 1)); failed="$$failed $$check"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+test-model:
+	python3 model/test_model.py
+
+test-vectors:
+	python3 model/gen_cases.py --check
+
+test-function:
+	$(SIGNOFF) --only $(CI_FUNCTION) --out $(BUILD)/signoff/function
+
+test-flow: place
+
+test-floorplan: place
+	$(MAKE) --no-print-directory check
+
+test-early: place
+	$(SIGNOFF) --early $(BUILD)/place/drawknife.def --out $(BUILD)/signoff/early
 
 # --------------------------------------------------------------------------
 # Later stages

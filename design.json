@@ -65,7 +65,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=burst",
+      "+test=latency",
+      "+test=rotation",
+      "+test=reuse",
+      "+test=conflicts",
+      "+test=limits",
+      "+test=backpressure",
+      "+test=loads",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

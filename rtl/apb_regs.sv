@@ -72,7 +72,10 @@ module apb_regs #(
   logic is_id;
   logic is_core;
 
-  assign setup   = psel && !penable;
+  // An access phase whose setup cycle fell inside the APB reset is taken as
+  // its own setup, so the transfer completes one cycle later instead of
+  // waiting forever.
+  assign setup   = psel && (!penable || !pready);
   assign is_id   = paddr[11:2] == 10'd0;
   assign is_core = paddr[11:6] == 6'd0 && !is_id && paddr[5:2] <= 4'(LAST_INDEX);
 

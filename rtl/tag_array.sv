@@ -95,7 +95,10 @@ module tag_array (
   assign state = entry_state[state_index];
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (match & (match - 1'b1)) == '0);
+  // The FIFO head is unknown in four-state simulation until it is first
+  // written, so the one-match check waits for a known compare value.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || (^{compare_av1, compare_context}) === 1'bx)
+    (match & (match - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && !clear) || !valid[allocate_index]);
 
 endmodule

@@ -25,6 +25,51 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Port budgets in shift mode
+# --------------------------------------------------------------------------
+
+# The specification gives port budgets for the functional mode only. In
+# shift the same budgets, drivers and loads are kept, so the functional
+# ports stay timed against the same outside world while scan runs.
+
+[[timing.port]]
+name = ["desc_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["load_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn"]
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
