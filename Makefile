@@ -4,6 +4,7 @@
 # ==========================================================================
 
 include tools/tools.mk
+-include checks/checks.mk
 
 SHELL       := /bin/bash
 BUILD       := build
