@@ -90,12 +90,14 @@ freely, and a candidate may mix HEVC bins, bypass bins and AV1 symbols.
 desc_ready is high when a beat can be taken into the dispatch register. The
 dispatch register then writes each lane's non-empty slots into that lane's
 8-entry descriptor FIFO, up to two descriptors a lane in one cycle.
-desc_lane_ready[l] is high when a beat taken in that cycle is written into
-lane l's FIFO in the next cycle without waiting. A beat that holds slots for
-a lane whose desc_lane_ready is low is still taken, but it stays in the
-dispatch register, with desc_ready low, until that lane has room. Mode
-decision can therefore keep other lanes busy by leaving the slots of a
-stalled lane empty.
+desc_lane_ready[l] high guarantees that a beat taken in that cycle is
+written into lane l's FIFO in the next cycle. It is computed a cycle ahead
+and errs on the safe side, so a beat with slots for a lane whose
+desc_lane_ready is low may still be written at once. Such a beat is always
+taken; if the lane has no room, the beat stays in the dispatch register,
+with desc_ready low, until it has. Mode decision can therefore keep other
+lanes busy by leaving the slots of a stalled lane empty, and it balances
+its candidates over the lanes by choosing their slots.
 
 desc_ready is low during reset, until the first complete state load after
 reset, after a failed load until a complete one, and while a state load is
@@ -142,7 +144,8 @@ ports, a last descriptor sent into an empty FIFO gives res_valid 9 cycles
 after the beat that carried it was taken (3 cycles of dispatch latency and
 6 of pipeline).
 
-The output buffer holds 8 results. While res_ready is low, lanes go on
+The output buffer holds 8 results, and the res_data register one more.
+While res_ready is low, lanes go on
 costing until a lane reaches a last descriptor for which no buffer entry is
 free; that lane then waits, and the other lanes wait at their own last
 descriptors.
@@ -329,7 +332,9 @@ has ended, until the APB side has seen it and cleared it. An access to a
 core-domain register that is pending while the flag is set, or that starts
 while it is set, ends with pslverr (a write is then dropped, a read returns
 0). The APB side clears the flag when no access is pending. An access after
-the clear completes normally. rst_n must be held low for at least 16 clk
+the clear completes normally. The clear takes a few pclk cycles after the
+core reset has ended, so an access started right after a core reset may
+still end with pslverr and should be retried. rst_n must be held low for at least 16 clk
 cycles.
 
 7 Resets
@@ -349,7 +354,8 @@ changes.
                 sequence numbers restart at 0. desc_ready, load_ready and res_valid are low.
                 The APB side is not reset: see 6.2.
    presetn      Resets the APB side and ends any register handshake in progress. Core traffic goes on.
-                pready and pslverr are low.
+                pready and pslverr are low. An access whose setup cycle falls inside the APB reset
+                completes one cycle after its first access cycle that is out of reset.
    ===========  ==================================================================================
 
 A beat taken in the two cycles after rst_n falls is discarded by the reset.
