@@ -1,0 +1,28 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of layout runs of drawknife
+.. ==========================================================================
+
+=====================
+drawknife: run table
+=====================
+
+Every run that decided something is listed below, newest last, with its
+record. Slacks are at SS in func mode (setup) and, once a clock tree exists,
+at FF (hold), in ps. Overflow is the global route's total; DRC is the
+router's violation count. Cells count placed standard cells without taps
+and fill; area is the standard-cell area in um2.
+
+.. table:: Runs
+
+   ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
+   Run   Commit    Stage reached   WNS     TNS    Hold    Overflow  DRC    Cells   Area    Record
+   ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
+   001   2d4c9fb   synthesis       --      --     --      --        --     63,592  10,618  001-first-synthesis.rst
+   002   2d4c9fb   placement       -151.5  --     --      --        --     --      --      002-first-placement.rst
+   003   2d4c9fb   global route    +12.0   0.0    -4.9    0         --     69,203  --      002-first-placement.rst
+   ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
+
+Run 002 is the placement before setup repair, and run 003 the same
+placement after repair with its first global route; hold in 003 is with
+ideal clocks.
