@@ -108,7 +108,7 @@ check:
 # --------------------------------------------------------------------------
 
 SIGNOFF      := signoff run signoff/drawknife.toml -j 8
-CI_FUNCTION  := lock,design,bench
+CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_CHECKS    := test-model test-vectors test-function test-flow test-floorplan test-early
 
 # Each check runs even when an earlier one failed; the last line counts them.
