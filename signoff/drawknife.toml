@@ -82,12 +82,54 @@ name  = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
 # --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.apb_request", "u_apb_regs.apb_clear_request", "u_core_regs.core_ack", "u_core_regs.core_reset_flag"]
+reason = "four-phase request, acknowledge and reset-flag handshake between pclk and clk, each through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.apb_index", "u_apb_regs.apb_write", "u_apb_regs.apb_write_data", "u_core_regs.core_read_data"]
+reason = "held register address, write data and read data; each is stable from a cycle before its request or acknowledge crosses until the handshake ends"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage"]
+modes  = ["func"]
+reason = "core reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage"]
+modes  = ["func"]
+reason = "APB reset pin into its two-flop synchronizer"
+
+# --------------------------------------------------------------------------
+# Netlist structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from pclk flops to clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data", "pwdata", "paddr"]
+reason = "descriptor bits 28:16 and 11:10 of every slot, pwdata bits above the widest writable field and paddr[1:0] are ignored by the interface"
+
+# --------------------------------------------------------------------------
 # Scan, added by the layout flow
 # --------------------------------------------------------------------------
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
