@@ -1407,6 +1407,24 @@ module drawknife_tb;
     wait_drained("rotation", 20000);
     // rotation_rate: as burst_rate, over the candidates of the 6-context lanes
     print_rate("rotation_rate");
+
+    // Every lane takes every lane's candidate in turn. A rotation through six
+    // contexts must still run at one symbol per cycle on each lane.
+    for (int shift = 1; shift < LANES; shift++) begin
+      clear_statistics();
+      stagger_lanes(2);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int source;
+        source           = (lane + LANES - shift) % LANES;
+        rate_lanes[lane] = ROTATION_LANES[source];
+        for (int index = 0; index < case_cands[source].size(); index++)
+          send_q[lane].push_back(case_cands[source][index]);
+      end
+      wait_drained($sformatf("rotation moved by %0d lanes", shift), 20000);
+      if (rate_count == 0 || min_rate < 1.0)
+        error($sformatf("rotation moved by %0d lanes: lowest rate %0.4f over %0d candidates",
+                        shift, min_rate, rate_count));
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1760,6 +1778,27 @@ module drawknife_tb;
     penable = 1'b0;
   endtask
 
+  // Writes of ones to the read-only registers, with COUNT_EN clear, must
+  // change neither the counters nor CONTROL
+  task automatic write_read_only(input string where);
+    logic [11:0] addresses [8];
+    logic [31:0] bank;
+    logic [31:0] overlay;
+    addresses = '{REG_ID, REG_STATUS, REG_SYMBOLS, REG_CANDIDATES, REG_BANK_CONF,
+                  REG_OVER_CONF, REG_LOAD_WAIT, REG_LOADS};
+    read_value("BANK_CONFLICTS", REG_BANK_CONF, bank);
+    read_value("OVERLAY_CONFLICTS", REG_OVER_CONF, overlay);
+    foreach (addresses[index])
+      write_check($sformatf("read-only register %03h", addresses[index]), addresses[index], 32'hFFFF_FFFE);
+    read_check("CONTROL", REG_CONTROL, 32'h1, 32'hFFFF_FFFF);
+    read_check("STATUS", REG_STATUS, 32'h3, 32'hFFFF_FFFF);
+    read_check("BANK_CONFLICTS", REG_BANK_CONF, bank, 32'hFFFF_FFFF);
+    read_check("OVERLAY_CONFLICTS", REG_OVER_CONF, overlay, 32'hFFFF_FFFF);
+    read_check("LOADS", REG_LOADS, loads_complete, 32'hFFFF_FFFF);
+    read_check("LOAD_WAIT", REG_LOAD_WAIT, load_wait_count, 32'hFFFF_FFFF);
+    check_counters(where);
+  endtask
+
   task automatic check_one_cycle(input string name, input bit write, input logic [11:0] address,
                                  input bit expect_error, input logic [31:0] expected);
     logic [31:0] rdata;
@@ -1843,6 +1882,7 @@ module drawknife_tb;
     if (all_sent()) error("APB resets did not fall in the middle of traffic");
     wait_drained("traffic across APB resets", 20000);
     check_counters("after APB resets");
+    write_read_only("after writes to read-only registers");
 
     // CLEAR
     write_check("CONTROL", REG_CONTROL, 32'h3);
