@@ -218,6 +218,13 @@ module drawknife_tb;
   int           cand_image   [$];
   int           cand_image2  [$];
 
+  // Candidates built by the bench have no model result. Each one is sent on
+  // every lane, and every lane must give the cost and flags of the first.
+  bit           cand_agree   [$];
+  bit           agreed_set   [$];
+  logic [34:0]  agreed_value [$];
+  int           agreed_lane  [$];
+
   // candidates of the case read last, per lane in order
   int           case_cands   [LANES][$];
   int           case_image;
@@ -362,6 +369,10 @@ module drawknife_tb;
           cand_expect2.push_back(second_state ? expected2[lane][count] : 64'd0);
           cand_image.push_back(case_image);
           cand_image2.push_back(case_image2);
+          cand_agree.push_back(0);
+          agreed_set.push_back(0);
+          agreed_value.push_back('0);
+          agreed_lane.push_back(-1);
           count++;
           length = 0;
         end
@@ -632,7 +643,9 @@ module drawknife_tb;
     if (!lane_open[lane]) begin
       logic [63:0] word;
       lane_open[lane] = 1;
-      if (state_image >= 0 && state_image == cand_image[id]) begin
+      if (cand_agree[id]) begin
+        word = '0;
+      end else if (state_image >= 0 && state_image == cand_image[id]) begin
         word = cand_expect[id];
       end else if (state_image >= 0 && state_image == cand_image2[id]) begin
         word = cand_expect2[id];
@@ -715,10 +728,23 @@ module drawknife_tb;
     if (word[43]) flag_counts[0]++;
     if (word[44]) flag_counts[1]++;
     if (word[45]) flag_counts[2]++;
+    if (cand_agree[expected.candidate]) begin
+      int id;
+      id = expected.candidate;
+      if (!agreed_set[id]) begin
+        agreed_set[id]   = 1;
+        agreed_value[id] = {word[45:43], word[31:0]};
+        agreed_lane[id]  = lane;
+      end
+      expected.word[45:43] = agreed_value[id][34:32];
+      expected.word[31:0]  = agreed_value[id][31:0];
+    end
     if (word !== expected.word) begin
-      error($sformatf("lane %0d candidate %0d result mismatch\n  got      %016h %s\n  expected %016h %s",
-                      lane, expected.candidate, word, result_fields(word),
-                      expected.word, result_fields(expected.word)));
+      error($sformatf("lane %0d candidate %0d result mismatch%s\n  got      %016h %s\n  expected %016h %s",
+                      lane, expected.candidate,
+                      cand_agree[expected.candidate]
+                        ? $sformatf(" (cost and flags as lane %0d gave them)", agreed_lane[expected.candidate]) : "",
+                      word, result_fields(word), expected.word, result_fields(expected.word)));
     end
 
     // delay from the beat with the last descriptor to res_valid
@@ -1048,6 +1074,104 @@ module drawknife_tb;
     if (!all_sent()) error("bench: beat replay queued behind other traffic");
     queue_case();
     for (int index = 0; index < case_plan.size(); index++) plan_q.push_back(case_plan[index]);
+  endtask
+
+  // ========================================================================
+  // Candidates built by the bench
+  // ========================================================================
+  localparam logic [1:0] KIND_HEVC   = 2'd1;
+  localparam logic [1:0] KIND_BYPASS = 2'd2;
+  localparam logic [1:0] KIND_AV1    = 2'd3;
+
+  int          built_ids     [$];
+  logic [31:0] built_desc    [$];
+
+  function automatic logic [31:0] make_descriptor(input logic [1:0] kind, input int number,
+                                                  input int value, input bit last);
+    return {kind, last, 13'd0, 4'(value), 2'd0, 10'(number)};
+  endfunction
+
+  // Load beat c holds AV1 bank c mod 8, word c / 8, which is context c
+  function automatic int image_symbols(input int image, input int number);
+    return int'(images[image][number][234:231]) + 1;
+  endfunction
+
+  // Files built_desc as one candidate, with the last bit on its final descriptor
+  task automatic add_built();
+    built_desc[built_desc.size() - 1][29] = 1'b1;
+    built_ids.push_back(cand_start.size());
+    cand_start.push_back(store_desc.size());
+    cand_length.push_back(built_desc.size());
+    for (int index = 0; index < built_desc.size(); index++) store_desc.push_back(built_desc[index]);
+    cand_expect.push_back('0);
+    cand_expect2.push_back('0);
+    cand_image.push_back(-1);
+    cand_image2.push_back(-1);
+    cand_agree.push_back(1);
+    agreed_set.push_back(0);
+    agreed_value.push_back('0);
+    agreed_lane.push_back(-1);
+    built_desc.delete();
+  endtask
+
+  // AV1 candidates that alternate between two contexts of nine or more
+  // symbols, mostly with the largest symbol. Nearly every update then starts
+  // from a forwarded word, and every entry of the CDF moves.
+  task automatic build_alternating(input int image, input int count, input int length);
+    int contexts [$];
+    int pair     [2];
+    int first;
+    int symbols;
+    for (int number = 0; number < 512; number++)
+      if (image_symbols(image, number) >= 9) contexts.push_back(number);
+    if (contexts.size() < 2) begin
+      error("bench: the load image has fewer than two AV1 contexts of nine or more symbols");
+      return;
+    end
+    for (int index = 0; index < count; index++) begin
+      first   = random_below(contexts.size());
+      pair[0] = contexts[first];
+      pair[1] = contexts[(first + random_range(1, contexts.size() - 1)) % contexts.size()];
+      for (int position = 0; position < length; position++) begin
+        symbols = image_symbols(image, pair[position % 2]);
+        built_desc.push_back(make_descriptor(KIND_AV1, pair[position % 2],
+                                             (random_below(10) < 6) ? symbols - 1 : random_below(symbols), 0));
+      end
+      add_built();
+    end
+  endtask
+
+  // Window probes in the AV1 banks of one lane (2l and 2l + 1), both of which
+  // must issue one descriptor a cycle without an overlay conflict:
+  //   A B C D E F . G . A .  EV (A) is written in a free cycle before G moves
+  //                          B into it, so the read of A waits for nothing
+  //   seven contexts four times round, the longest full-rate rotation
+  task automatic build_window_probes(input int image, input int lane);
+    int contexts [7];
+    for (int index = 0; index < 7; index++) contexts[index] = 16 * index + 2 * lane + (index & 1);
+
+    for (int index = 0; index < 6; index++)
+      built_desc.push_back(make_descriptor(KIND_AV1, contexts[index],
+                                           random_below(image_symbols(image, contexts[index])), 0));
+    built_desc.push_back(make_descriptor(KIND_BYPASS, 0, 0, 0));
+    built_desc.push_back(make_descriptor(KIND_AV1, contexts[6], random_below(image_symbols(image, contexts[6])), 0));
+    built_desc.push_back(make_descriptor(KIND_BYPASS, 0, 0, 0));
+    built_desc.push_back(make_descriptor(KIND_AV1, contexts[0], random_below(image_symbols(image, contexts[0])), 0));
+    built_desc.push_back(make_descriptor(KIND_BYPASS, 0, 0, 0));
+    add_built();
+
+    for (int round = 0; round < 4; round++)
+      for (int index = 0; index < 7; index++)
+        built_desc.push_back(make_descriptor(KIND_AV1, contexts[index],
+                                             random_below(image_symbols(image, contexts[index])), 0));
+    add_built();
+  endtask
+
+  // Every lane takes every built candidate, each lane from its own place in the list
+  task automatic queue_built_everywhere();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < built_ids.size(); index++)
+        send_q[lane].push_back(built_ids[(index + lane * built_ids.size() / LANES) % built_ids.size()]);
   endtask
 
   function automatic int lane_total(input int lane);
@@ -1431,9 +1555,33 @@ module drawknife_tb;
   // reuse
   // ------------------------------------------------------------------------
   task automatic run_reuse();
+    logic [31:0] overlay_before;
+    logic [31:0] overlay_after;
     watchdog_cycles = 30000;
     run_case("reuse", "reuse", 10000);
     run_case("backtoback", "backtoback", 10000);
+
+    // Window probes, each lane in turn on the banks of every lane. The banks
+    // of one pass are disjoint, so nothing but the overlay can stall a lane.
+    for (int lane = 0; lane < LANES; lane++) build_window_probes(state_image, lane);
+    read_value("OVERLAY_CONFLICTS", REG_OVER_CONF, overlay_before);
+    set_lane_modes(LANE_BURST);
+    rate_lanes = '1;
+    for (int shift = 0; shift < LANES; shift++) begin
+      clear_statistics();
+      stagger_lanes(2);
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_q[lane].push_back(built_ids[2 * ((lane + shift) % LANES)]);
+        send_q[lane].push_back(built_ids[2 * ((lane + shift) % LANES) + 1]);
+      end
+      wait_drained($sformatf("window probes moved by %0d lanes", shift), 2000);
+      if (rate_count != 2 * LANES || min_rate < 1.0)
+        error($sformatf("window probes moved by %0d lanes: lowest rate %0.4f over %0d candidates",
+                        shift, min_rate, rate_count));
+    end
+    read_value("OVERLAY_CONFLICTS", REG_OVER_CONF, overlay_after);
+    if (overlay_after !== overlay_before)
+      error($sformatf("window probes gave %0d overlay conflicts", overlay_after - overlay_before));
   endtask
 
   // ------------------------------------------------------------------------
@@ -1991,6 +2139,11 @@ module drawknife_tb;
         end
       end
     join
+
+    // bench-built AV1 candidates, each on every lane
+    build_alternating(case_image, 16, 128);
+    queue_built_everywhere();
+    wait_drained("alternating AV1 candidates", 20000);
     check_counters("random");
   endtask
 
