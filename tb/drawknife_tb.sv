@@ -1889,6 +1889,37 @@ module drawknife_tb;
     read_check("CONTROL", REG_CONTROL, 32'h1, 32'hFFFF_FFFF);
     read_check("STATUS", REG_STATUS, 32'h2, 32'hF);
 
+    // Core resets falling at every clk phase over three pclk cycles ahead of
+    // the setup of a CONTROL read. A read that ends without pslverr must
+    // return CONTROL, and the flag must clear after each reset.
+    for (int offset = 0; offset < 24; offset++) begin
+      @(negedge pclk);
+      fork
+        begin
+          repeat (2) @(negedge pclk);
+          apb_read(REG_CONTROL, value, slverr);
+        end
+        begin
+          wait_cycles(offset);
+          core_reset_hold = 1;
+          wait_cycles(18);
+          core_reset_hold = 0;
+        end
+      join
+      if (slverr ? value !== 32'd0 : value !== 32'h1)
+        error($sformatf("CONTROL read with a core reset %0d clk cycles into it: %08h pslverr %0b",
+                        offset, value, slverr));
+      done  = 0;
+      tries = 0;
+      while (!done && tries < 20) begin
+        apb_read(REG_CONTROL, value, slverr);
+        tries++;
+        done = !slverr;
+      end
+      if (!done || value !== 32'h1)
+        error($sformatf("core-reset flag not cleared after a core reset %0d clk cycles into a read", offset));
+    end
+
     // recovery
     load_image_now(image);
     queue_case();
@@ -2028,6 +2059,48 @@ module drawknife_tb;
     if (value > results_total)
       error($sformatf("CANDIDATES reads %0d after an APB reset, only %0d results taken", value, results_total));
     if (all_sent()) error("APB resets did not fall in the middle of traffic");
+
+    // A one-cycle APB reset at each cycle of a SYMBOLS read, with a CONTROL
+    // read set up in the cycle after presetn rises, once the reset has acted.
+    // The CONTROL read must not complete on the acknowledge of the abandoned
+    // one.
+    for (int at = 0; at < 6; at++) begin
+      int access_cycles;
+      @(negedge pclk);
+      paddr   = REG_SYMBOLS;
+      pwrite  = 1'b0;
+      psel    = 1'b1;
+      penable = 1'b0;
+      @(negedge pclk);
+      penable       = 1'b1;
+      access_cycles = 0;
+      while (access_cycles < at && pready !== 1'b1) begin
+        @(negedge pclk);
+        access_cycles++;
+      end
+      if (pready === 1'b1) @(negedge pclk);
+      presetn = 1'b0;
+      psel    = 1'b0;
+      penable = 1'b0;
+      @(negedge pclk);
+      presetn = 1'b1;
+      @(negedge pclk);
+      paddr   = REG_CONTROL;
+      psel    = 1'b1;
+      @(negedge pclk);
+      penable       = 1'b1;
+      access_cycles = 1;
+      while (pready !== 1'b1 && access_cycles <= APB_TIMEOUT) begin
+        @(negedge pclk);
+        access_cycles++;
+      end
+      if (access_cycles > APB_TIMEOUT || pslverr !== 1'b0 || prdata !== 32'h1)
+        error($sformatf("CONTROL read after an APB reset in cycle %0d of a SYMBOLS read: %08h pslverr %b, %0d access cycles",
+                        at, prdata, pslverr, access_cycles));
+      @(negedge pclk);
+      psel    = 1'b0;
+      penable = 1'b0;
+    end
     wait_drained("traffic across APB resets", 20000);
     check_counters("after APB resets");
     write_read_only("after writes to read-only registers");
