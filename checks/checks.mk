@@ -25,17 +25,25 @@ check-scan:
 check-reset:
 	@LAYOUT="$(LAYOUT)" checks/reset_state.sh $(RTL_DIR) $(BUILD)/synth/drawknife.v $(FINAL_DB) $(CHECKS_OUT)/reset
 
+# The exceptions are matched against the loop in a session of their own,
+# because the markers set there can't be taken back reliably.
 check-loop:
 	@mkdir -p $(CHECKS_OUT)/loop
 	@test -f $(FINAL_DB) || { echo "check-loop: $(FINAL_DB) is missing"; exit 1; }
 	@echo "check-loop: timing $(FINAL_DB) ($(FINAL_STAGE)) at SS with $(FUNC_SDC)"
-	@LOOP_DB=$(FINAL_DB) LOOP_STAGE=$(FINAL_STAGE) LOOP_SDC=$(FUNC_SDC) LOOP_OUT=$(CHECKS_OUT)/loop \
-	    $(LAYOUT) checks/loop_slack.tcl > $(CHECKS_OUT)/loop/loop.log 2>&1; \
+	@failed=0; \
+	for part in loop_exceptions loop_slack; do \
+	    log=$(CHECKS_OUT)/loop/$$part.log; \
+	    LOOP_DB=$(FINAL_DB) LOOP_STAGE=$(FINAL_STAGE) LOOP_SDC=$(FUNC_SDC) LOOP_OUT=$(CHECKS_OUT)/loop \
+	        $(LAYOUT) checks/$$part.tcl > $$log 2>&1; \
 	    status=$$?; \
-	    grep -vE '^(\[INFO|read |wrote |generated-by)' $(CHECKS_OUT)/loop/loop.log; \
-	    [ $$status -eq 0 ] || grep -q '^check-loop:' $(CHECKS_OUT)/loop/loop.log \
-	        || echo "check-loop: the timing run ended with status $$status"; \
-	    exit $$status
+	    grep -vE '^(\[INFO|read |wrote |generated-by)' $$log; \
+	    if [ $$status -ne 0 ]; then \
+	        failed=1; \
+	        grep -q '^check-loop:' $$log || echo "check-loop: $$part ended with status $$status"; \
+	    fi; \
+	done; \
+	exit $$failed
 
 check-layout-figures:
 	@python3 checks/vt_share.py $(FINAL_DEF)
