@@ -1096,18 +1096,20 @@ module drawknife_tb;
     return int'(images[image][number][234:231]) + 1;
   endfunction
 
-  // Files built_desc as one candidate, with the last bit on its final descriptor
-  task automatic add_built();
+  // Files built_desc as one candidate, with the last bit on its final
+  // descriptor. With an image, the cost is known for that base state;
+  // without one (-1), the lanes must agree.
+  task automatic add_built(input int image = -1, input logic [31:0] cost = '0);
     built_desc[built_desc.size() - 1][29] = 1'b1;
     built_ids.push_back(cand_start.size());
     cand_start.push_back(store_desc.size());
     cand_length.push_back(built_desc.size());
     for (int index = 0; index < built_desc.size(); index++) store_desc.push_back(built_desc[index]);
-    cand_expect.push_back('0);
+    cand_expect.push_back({32'd0, cost});
     cand_expect2.push_back('0);
-    cand_image.push_back(-1);
+    cand_image.push_back(image);
     cand_image2.push_back(-1);
-    cand_agree.push_back(1);
+    cand_agree.push_back(image < 0);
     agreed_set.push_back(0);
     agreed_value.push_back('0);
     agreed_lane.push_back(-1);
@@ -1165,6 +1167,51 @@ module drawknife_tb;
         built_desc.push_back(make_descriptor(KIND_AV1, contexts[index],
                                              random_below(image_symbols(image, contexts[index])), 0));
     add_built();
+  endtask
+
+  // HEVC_COST entry from its definition, p = 0.5 a^pStateIdx with
+  // a = (0.01875 / 0.5)^(1/63)
+  function automatic logic [31:0] hevc_cost(input int state_index, input bit least);
+    real alpha;
+    real lps;
+    real bits;
+    alpha = (0.01875 / 0.5) ** (1.0 / 63.0);
+    lps   = 0.5 * alpha ** state_index;
+    bits  = (least ? $ln(1.0 / lps) : $ln(1.0 / (1.0 - lps))) / $ln(2.0);
+    return 32'($floor(32768.0 * bits + 0.5));
+  endfunction
+
+  // Copy of a load image whose HEVC word 0 holds pStateIdx 63 in every field,
+  // valMps 0 in fields 0 and 2 and 1 in fields 1 and 3. These are HEVC
+  // contexts 0 to 15. Returns the new image.
+  function automatic int image_with_top_states(input int image);
+    int top;
+    if (image_count == MAX_IMAGES) return -1;
+    top = image_count;
+    for (int beat = 0; beat < LOAD_BEATS; beat++) images[top][beat] = images[image][beat];
+    for (int bank = 0; bank < 4; bank++)
+      for (int field = 0; field < 4; field++)
+        images[top][512][32 * bank + 7 * field +: 7] = {6'd63, 1'(field & 1)};
+    image_count++;
+    return top;
+  endfunction
+
+  // Candidates of one to three bins in each context of pStateIdx 63. State
+  // 63 moves to 63 on either bin, so every bin costs the same entry.
+  task automatic build_top_states(input int image);
+    int          length;
+    bit          value;
+    logic [31:0] cost;
+    for (int number = 0; number < 16; number++) begin
+      length = 1 + number % 3;
+      cost   = '0;
+      for (int index = 0; index < length; index++) begin
+        value = 1'((number >> index) ^ (number >> 2));
+        built_desc.push_back(make_descriptor(KIND_HEVC, number, int'(value), 0));
+        cost += hevc_cost(63, value ^ number[2]);
+      end
+      add_built(image, cost);
+    end
   endtask
 
   // Every lane takes every built candidate, each lane from its own place in the list
@@ -1624,6 +1671,7 @@ module drawknife_tb;
   // ------------------------------------------------------------------------
   task automatic run_limits();
     logic [31:0] expected;
+    int          top_image;
     watchdog_cycles = 40000;
     run_case("limits", "limits", 10000);
     run_case("saturate", "saturate", 25000);
@@ -1642,6 +1690,17 @@ module drawknife_tb;
     read_check("ERRORS", REG_ERRORS, expected & ~32'h4, 32'hFFFF_FFFF);
     write_check("ERRORS", REG_ERRORS, 32'h0000_0018);
     read_check("ERRORS", REG_ERRORS, expected & ~32'h1C, 32'hFFFF_FFFF);
+
+    // HEVC contexts loaded at pStateIdx 63, on every lane
+    top_image = image_with_top_states(state_image);
+    if (top_image < 0) begin
+      error("bench: no room for another load image");
+    end else begin
+      load_image_now(top_image);
+      build_top_states(top_image);
+      queue_built_everywhere();
+      wait_drained("HEVC contexts at pStateIdx 63", 2000);
+    end
   endtask
 
   // ------------------------------------------------------------------------
