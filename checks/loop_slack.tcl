@@ -48,6 +48,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     # Required time is the capture edge plus its latency and pessimism
     # removal, less setup time and uncertainty.
     lassign $worst slack required check clock capture period latency crpr setup start end
+    if {$slack < 0.0} {
+        fail "lane $lane: the update loop misses setup by [ps [expr {-$slack}]] ps"
+    }
     set uncertainty [expr {$capture + $latency + $crpr - $setup - $required}]
     puts [format "%-5d %9d %8s %9s %6s %8s %12s  %s -> %s" $lane [dict size $with] [ps $slack] [ps $required] \
         [ps $capture] [ps $latency] [ps $uncertainty] [get_full_name $start] [get_full_name $end]]
@@ -60,5 +63,5 @@ if {$failures} {
     puts "check-loop: $failures failures"
     exit 1
 }
-puts "check-loop: every lane's update loop is a single-cycle setup path, timed alike with and without the exceptions"
+puts "check-loop: every lane's update loop is a single-cycle setup path with positive slack, timed alike with and without the exceptions"
 exit 0
