@@ -53,8 +53,17 @@ set_load 10 [get_ports scan_out*]
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival clk]
 
-set_input_delay  {*}$tester -max 2000 [get_ports scan_in*]
-set_input_delay  {*}$tester -min    0 [get_ports scan_in*]
+# Chain 0 starts on the APB registers, so its scan input is timed against
+# pclk; a clk budget there would make it a crossing bounded to 680 ps.
+set pclk_scan_in [get_ports {scan_in[0]}]
+set clk_scan_in  [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set apb_tester   [at_mean_arrival pclk]
+
+set_input_delay  {*}$apb_tester -max 2000 $pclk_scan_in
+set_input_delay  {*}$apb_tester -min    0 $pclk_scan_in
+set_input_delay  {*}$tester     -max 2000 $clk_scan_in
+set_input_delay  {*}$tester     -min    0 $clk_scan_in
 set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
 set_output_delay {*}$tester -min    0 [get_ports scan_out*]
 
