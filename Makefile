@@ -18,9 +18,19 @@ FLOORPLAN   := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tc
 PLACE       := flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl
 GROUTE      := flow/global_route.tcl flow/report_paths.tcl
 
+SCENES      := flow/settings.tcl flow/corners.tcl flow/modes.tcl flow/rc.tcl flow/supplies.tcl \
+               $(LAYOUT_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
+REPORTS     := flow/report_paths.tcl flow/report_scenes.tcl flow/report_clocks.tcl flow/report_routing.tcl
+CTS         := flow/cts.tcl $(REPORTS)
+ROUTE       := flow/route.tcl $(REPORTS)
+ECO         := flow/eco.tcl $(REPORTS)
+
+# Each later stage runs with the hooks and records its wall time.
+STAGE        = FLOW_HOOKS=$(LAYOUT_HOOKS) /usr/bin/time -f '%e' -o $(@D)/runtime.txt
+
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
-.PHONY: all synth floorplan place global_route images figure check cts route signoff clean FORCE \
+.PHONY: all synth floorplan place global_route cts route eco gds views equiv images figure layout_figure check signoff clean FORCE \
         test test-model test-vectors test-function test-flow test-floorplan test-early
 
 all: place
@@ -48,6 +58,21 @@ $(BUILD)/place/inputs.stamp: $(BUILD)/floorplan/drawknife.def FORCE
 
 $(BUILD)/global_route/inputs.stamp: $(BUILD)/place/drawknife.def FORCE
 	$(call stamp,$< $(FUNC_SDC) $(FLOW_COMMON) $(GROUTE))
+
+$(BUILD)/cts/inputs.stamp: $(BUILD)/place/drawknife.def FORCE
+	$(call stamp,$< $(SCENES) $(CTS))
+
+$(BUILD)/route/inputs.stamp: $(BUILD)/cts/drawknife.def FORCE
+	$(call stamp,$< $(SCENES) $(ROUTE))
+
+$(BUILD)/eco/inputs.stamp: $(BUILD)/route/drawknife.def FORCE
+	$(call stamp,$< $(SCENES) $(ECO))
+
+$(BUILD)/gds/inputs.stamp: $(BUILD)/eco/drawknife.def FORCE
+	$(call stamp,$< flow/gds.py)
+
+$(BUILD)/views/inputs.stamp: $(BUILD)/eco/drawknife.def FORCE
+	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl)
 
 # --------------------------------------------------------------------------
 # Stages
@@ -77,6 +102,55 @@ $(BUILD)/global_route/drawknife.guide: $(BUILD)/global_route/inputs.stamp
 	    $(LAYOUT) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || { tail -20 $(@D)/global_route.log; exit 1; }
 	@sed -n '/Final congestion report/,/^Total/p' $(@D)/global_route.log | tee $(@D)/overflow.rpt
 
+cts: $(BUILD)/cts/drawknife.def
+$(BUILD)/cts/drawknife.def: $(BUILD)/cts/inputs.stamp
+	FLOW_IN=$(BUILD)/place FLOW_OUT=$(@D) \
+	    $(STAGE) $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	@cat $(@D)/scenes.rpt $(@D)/macro_clocks.rpt
+	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
+
+route: $(BUILD)/route/drawknife.def
+$(BUILD)/route/drawknife.def: $(BUILD)/route/inputs.stamp
+	FLOW_IN=$(BUILD)/cts FLOW_OUT=$(@D) \
+	    $(STAGE) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	@cat $(@D)/routing.rpt $(@D)/scenes.rpt
+	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
+
+eco: $(BUILD)/eco/drawknife.def
+$(BUILD)/eco/drawknife.def: $(BUILD)/eco/inputs.stamp
+	FLOW_IN=$(BUILD)/route FLOW_OUT=$(@D) \
+	    $(STAGE) $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/routing.rpt $(@D)/scenes.rpt
+	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
+
+# The cells keep their own layouts as instances; the fakeram macros have
+# none in the platform and stay empty.
+gds: $(BUILD)/gds/drawknife.gds
+$(BUILD)/gds/drawknife.gds: $(BUILD)/gds/inputs.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/eco/drawknife.def -rd out_file=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd top=drawknife > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep 'gds.py:' $(@D)/gds.log
+
+# Each corner's views come from a session of its own.
+views: $(BUILD)/views/drawknife_ff.lib
+$(BUILD)/views/drawknife_ff.lib: $(BUILD)/views/inputs.stamp
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(@D)/drawknife_views.sdc
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) VIEW_CORNER=ss \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_ss.log 2>&1 || { tail -20 $(@D)/views_ss.log; exit 1; }
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) VIEW_CORNER=ff \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_ff.log 2>&1 || { tail -20 $(@D)/views_ff.log; exit 1; }
+	@ls -l $(@D)
+
+# The final netlist against the RTL, in the real folder behind build/.
+equiv: $(BUILD)/eco/drawknife.def
+	rm -rf $(BUILD)/equiv
+	mkdir -p $(BUILD)/equiv/in/lib
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(BUILD)/equiv/in/net.v \
+	    $(LAYOUT) flow/equiv_netlist.tcl > $(BUILD)/equiv/netlist.log 2>&1 || { tail -20 $(BUILD)/equiv/netlist.log; exit 1; }
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
+	$(call equiv_check,$(realpath $(BUILD))/equiv,$(RTL))
+
 # --------------------------------------------------------------------------
 # Pictures and checks
 # --------------------------------------------------------------------------
@@ -84,13 +158,20 @@ $(BUILD)/global_route/drawknife.guide: $(BUILD)/global_route/inputs.stamp
 images: $(BUILD)/place/placed.png $(BUILD)/global_route/congestion.png
 
 # The committed figure is drawn coarser to stay small.
-figure: $(BUILD)/place/drawknife.def flow/image.tcl flow/units.tcl
+figure: $(BUILD)/place/drawknife.def flow/image.tcl flow/units.tcl flow/png_note.tcl
 	@mkdir -p doc/figures
 	IMAGE_DEF=$< IMAGE_OUT=$(abspath doc/figures/placed.png) IMAGE_RESOLUTION=0.4 \
 	    $(PICTURE) flow/image.tcl > $(BUILD)/place/figure.log 2>&1
 	@test -s doc/figures/placed.png
 
-$(BUILD)/place/placed.png: $(BUILD)/place/drawknife.def flow/image.tcl flow/units.tcl
+# The routed layout, signal layers over the cells.
+layout_figure: $(BUILD)/eco/drawknife.def flow/layout_image.tcl flow/png_note.tcl
+	@mkdir -p doc/figures
+	IMAGE_DEF=$< IMAGE_OUT=$(abspath doc/figures/layout.png) IMAGE_RESOLUTION=0.5 \
+	    $(PICTURE) flow/layout_image.tcl > $(BUILD)/eco/figure.log 2>&1
+	@test -s doc/figures/layout.png
+
+$(BUILD)/place/placed.png: $(BUILD)/place/drawknife.def flow/image.tcl flow/units.tcl flow/png_note.tcl
 	IMAGE_DEF=$< IMAGE_OUT=$(abspath $@) $(PICTURE) flow/image.tcl > $(@D)/image.log 2>&1
 	@test -s $@
 
@@ -144,9 +225,10 @@ test-early: place
 # Later stages
 # --------------------------------------------------------------------------
 
-cts route signoff:
+signoff:
 	@echo "$@: this stage is not written yet"
 	@exit 1
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/global_route
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/global_route \
+	       $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/gds $(BUILD)/views $(BUILD)/equiv

@@ -97,14 +97,21 @@ proc put_macro {inst x y orient} {
 }
 
 # Each pair faces its channel: the west column is mirrored so that its pins,
-# on the macro's left edge, turn east.
+# on the macro's left edge, turn east. The upper macro of a column is also
+# flipped upside down, because its lowest pin lies 0.048 um above its edge,
+# closer than the 0.072 um that M4 asks from the lower macro's obstruction.
+# Flipped, its pins fall between M4 tracks, so it stands 2.5 pitches
+# higher: back on the tracks, and clear of the lower obstruction by more
+# than the same 0.072 um.
+set flip_shift 0.120
 set column 0
 foreach pair_x [list $pair1_x $pair2_x] {
     set west_col_x $pair_x
     set east_col_x [snap [expr {$pair_x + $big_w + $channel_width}] $grid_x $core_llx up]
-    foreach {x orient} [list $west_col_x MY $east_col_x R0] {
-        put_macro [lindex $av1_banks [expr {2 * $column}]]     $x [expr {$middle_y + $big_h}] $orient
-        put_macro [lindex $av1_banks [expr {2 * $column + 1}]] $x $middle_y                   $orient
+    foreach {x lower upper} [list $west_col_x MY R180 $east_col_x R0 MX] {
+        put_macro [lindex $av1_banks [expr {2 * $column}]] \
+            $x [expr {$middle_y + $big_h + $flip_shift}] $upper
+        put_macro [lindex $av1_banks [expr {2 * $column + 1}]] $x $middle_y $lower
         incr column
     }
 }

@@ -30,7 +30,21 @@ foreach vt {LVT RVT SLVT} {
 }
 set macro_libs [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_64x28.lib]
 
-set func_sdc $project_dir/constraints/func.sdc
+# FF (0.77 V, 0 C) and TT (0.7 V, 25 C) for hold and clock slew; the macros
+# have one view, which serves every corner.
+foreach corner {FF TT} {
+    set libs {}
+    foreach vt {LVT RVT SLVT} {
+        foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+        }
+        lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    set [string tolower $corner]_libs $libs
+}
+
+set func_sdc  $project_dir/constraints/func.sdc
+set shift_sdc $project_dir/constraints/shift.sdc
 
 # Small and fractional drives crowd the pins, as in the platform's own list;
 # flops without a scan twin and the latches stay barred in the layout too.

@@ -1,0 +1,53 @@
+# ==========================================================================
+# views.tcl
+# Hand-off views of the final layout, one corner a session
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set in_dir  $::env(FLOW_IN)
+set out_dir $::env(FLOW_OUT)
+set corner  $::env(VIEW_CORNER)
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# --------------------------------------------------------------------------
+# One corner alone
+# --------------------------------------------------------------------------
+
+# With several corners loaded the fast view would take the slow clock to
+# output, which hides hold at the next level up.
+set_thread_count $threads
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+set libs [dict get [list ss $slow_libs ff $ff_libs] $corner]
+foreach lib [concat $libs $macro_libs] {
+    read_liberty $lib
+}
+
+read_db $in_dir/drawknife.odb
+
+# The views' SDC has no set_driving_cell, which would count the slow
+# library's buffer into every arc of the clock port.
+set ::clock_tree_built 1
+read_sdc $out_dir/drawknife_views.sdc
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/drawknife_$corner.spef
+read_spef  $out_dir/drawknife_$corner.spef
+
+write_timing_model -library_name drawknife_$corner $out_dir/drawknife_$corner.lib
+
+# --------------------------------------------------------------------------
+# Corner-free views, from the slow session
+# --------------------------------------------------------------------------
+
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/drawknife.lef
+    write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/drawknife.v
+    write_sdc -map_hpins $out_dir/drawknife_func.sdc
+    read_sdc -mode shift $shift_sdc
+    write_sdc -mode shift -map_hpins $out_dir/drawknife_shift.sdc
+}
