@@ -251,7 +251,71 @@ load and descriptor registers.
 8 Floorplan
 ===========
 
-The floorplan and its derivation are filled in from the first synthesis.
+8.1 Outline
+-----------
+
+The outline is derived from the synthesized netlist with its scan flops at
+66% utilization, counting standard cells and macros over the core, and an
+aspect ratio of 1.25, wider than tall. The cells take 10,618 um2 and the
+macros 19,024 um2 (twelve 33.25 x 46.80 um and four 14.63 x 6.00 um), so
+the core is 44,912 um2: 236.952 x 189.540 um, inset 2.16 um in a die of
+241.272 x 193.860 um. The inset and the macro rows lie on a 2.16 um grid,
+where the 0.27 um rows and the 0.048 um M4 tracks meet, so macro pins land
+on track.
+
+8.2 Bands
+---------
+
+The floorplan follows the data flow in three horizontal bands. The macros
+sit as below, with 2 um halos, in N, FN, S or FS orientation only, so that
+their M4 pins, all on one vertical edge, face a channel or the lane logic.
+
+.. table:: Macro placement
+
+   ===============  ==================================  ===============================================
+   Macros           Place                               Orientation
+   ===============  ==================================  ===============================================
+   lane overlays    the four corners of the core        FN at the west, N at the east (pins inward)
+   AV1 banks        two pairs of columns, two macros    each pair faces a 25 um channel that holds its
+                    high, in the middle band            crossbar slice
+   HEVC banks       a stack at the east of the middle   N, pins facing the bank field
+                    band
+   ===============  ==================================  ===============================================
+
+The bank field with its channels is 4 x 33.25 + 2 x 25 + 4 = 187 um wide.
+The stack of an overlay over a bank column needs 46.8 + 2 + 93.6 + 2 + 46.8
+= 191.2 um and the core is 189.54 um high, so the gaps between the bands
+shrink to 0.72 and 1.44 um where the columns meet the overlays; the macros
+stay legal and apart. The middle band's free width is split 30/40/30
+between the west logic (dispatch and result merge beside the west pins),
+the arbiters at the centre and the state loader at the east.
+
+8.3 Pins and routing layers
+---------------------------
+
+Descriptor and result pins lie on the west edge (M4), state-load pins on
+the south edge (M5), and APB, clocks, resets and scan on the north edge
+(M5). Signals route on M2 to M7; M8 and M9 carry only power.
+
+8.4 Power grid
+--------------
+
+The grid has M1 rails, straps of 0.12 um on M5 and 0.288 um on M6 at a
+10.8 um pitch, 0.544 um on M7 at 21.6 um, and a mesh of 1.6 um straps on M8
+and M9 at 32.4 um. Over the AV1 field, M5 and M7 straps run only on the
+column and channel centre lines, about 29 um apart, so the crossbar keeps
+its tracks. Macro grids join the macros' M4 power pins. Via arrays between
+M6 and M7 and between M8 and M9 use cut pitches of 0.078 and 0.114 um to
+keep the via spacing rules. Taps are placed every 25 um.
+
+8.5 Clock trees
+---------------
+
+clk and pclk each have a buffered tree built after placement. The macros'
+clock pins hang on the register tree of clk, not on a tree of their own, so
+a macro is clocked with the registers beside it. The clock wires are
+estimated on M5. Skew and insertion delay of each clock at each corner are
+in the run records.
 
 9 Throughput
 ============
