@@ -473,6 +473,7 @@ module drawknife_tb;
   int          rate_count;
   int          worst_latency;
   int          worst_delay;
+  int          last_window;
   int          flag_counts   [3];
   bit          count_enable;
 
@@ -740,11 +741,15 @@ module drawknife_tb;
       expected.word[31:0]  = agreed_value[id][31:0];
     end
     if (word !== expected.word) begin
-      error($sformatf("lane %0d candidate %0d result mismatch%s\n  got      %016h %s\n  expected %016h %s",
-                      lane, expected.candidate,
-                      cand_agree[expected.candidate]
-                        ? $sformatf(" (cost and flags as lane %0d gave them)", agreed_lane[expected.candidate]) : "",
-                      word, result_fields(word), expected.word, result_fields(expected.word)));
+      if (cand_agree[expected.candidate])
+        error($sformatf("lanes %0d and %0d disagree on built candidate %0d\n  lane %0d %016h %s\n  lane %0d %016h %s",
+                        agreed_lane[expected.candidate], lane, expected.candidate,
+                        lane, word, result_fields(word),
+                        agreed_lane[expected.candidate], expected.word, result_fields(expected.word)));
+      else
+        error($sformatf("lane %0d candidate %0d result mismatch\n  got      %016h %s\n  expected %016h %s",
+                        lane, expected.candidate, word, result_fields(word),
+                        expected.word, result_fields(expected.word)));
     end
 
     // delay from the beat with the last descriptor to res_valid
@@ -777,6 +782,7 @@ module drawknife_tb;
     if (rate_lanes[lane]) begin
       window = (int'(shown_cycle) - PIPE_DELAY) - (int'(expected.first_cycle) + DISPATCH_DELAY) + 1;
       if (window < 1) window = 1;
+      last_window = window;
       rate = real'(expected.symbols) / real'(window);
       if (rate < min_rate) min_rate = rate;
       rate_count++;
@@ -1143,6 +1149,31 @@ module drawknife_tb;
     end
   endtask
 
+  // AV1 candidates in which each symbol takes the context last used d
+  // distinct contexts before, d from 0 to 9, or a new context when fewer
+  // are in use. Every place of the window is then revisited.
+  task automatic build_shuffled(input int image, input int count, input int length);
+    int recent [$];
+    int distance;
+    int number;
+    for (int index = 0; index < count; index++) begin
+      recent.delete();
+      for (int position = 0; position < length; position++) begin
+        distance = random_below(10);
+        if (distance < recent.size()) begin
+          number = recent[distance];
+          recent.delete(distance);
+        end else begin
+          do number = random_below(512);
+          while (number inside {recent});
+        end
+        recent.push_front(number);
+        built_desc.push_back(make_descriptor(KIND_AV1, number, random_below(image_symbols(image, number)), 0));
+      end
+      add_built();
+    end
+  endtask
+
   // Window probes in the AV1 banks of one lane (2l and 2l + 1), both of which
   // must issue one descriptor a cycle without an overlay conflict:
   //   A B C D E F . G . A .  EV (A) is written in a free cycle before G moves
@@ -1212,6 +1243,20 @@ module drawknife_tb;
       end
       add_built(image, cost);
     end
+  endtask
+
+  // Rotation through eight or more contexts of one lane's AV1 banks, which
+  // needs a read and a write for every symbol once round. It ends on a
+  // symbol or, with bypass set, on a bypass bin.
+  task automatic build_long_rotation(input int image, input int lane, input int contexts, input int length,
+                                     input bit bypass);
+    int number;
+    for (int index = 0; index < length; index++) begin
+      number = 16 * (index % contexts) + 2 * lane + ((index % contexts) & 1);
+      built_desc.push_back(make_descriptor(KIND_AV1, number, random_below(image_symbols(image, number)), 0));
+    end
+    if (bypass) built_desc.push_back(make_descriptor(KIND_BYPASS, 0, 0, 0));
+    add_built();
   endtask
 
   // Every lane takes every built candidate, each lane from its own place in the list
@@ -1629,6 +1674,40 @@ module drawknife_tb;
     read_value("OVERLAY_CONFLICTS", REG_OVER_CONF, overlay_after);
     if (overlay_after !== overlay_before)
       error($sformatf("window probes gave %0d overlay conflicts", overlay_after - overlay_before));
+
+    // revisits at every window distance, each candidate on every lane
+    set_lane_modes(LANE_FREE);
+    rate_lanes = '0;
+    built_ids.delete();
+    build_shuffled(state_image, 12, 96);
+    queue_built_everywhere();
+    wait_drained("revisits at every window distance", 10000);
+
+    // A lane running alone loses a cycle only to an overlay conflict, so
+    // every candidate spans its symbols plus its conflicts. The lanes take
+    // the same long rotations one after another.
+    built_ids.delete();
+    for (int length = 17; length <= 24; length++)
+      build_long_rotation(state_image, 0, 8 + length % 4, length, length % 2);
+    set_lane_modes(LANE_BURST);
+    rate_lanes = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int spans;
+      int symbols;
+      spans   = 0;
+      symbols = 0;
+      read_value("OVERLAY_CONFLICTS", REG_OVER_CONF, overlay_before);
+      for (int index = 0; index < built_ids.size(); index++) begin
+        send_q[lane].push_back(built_ids[index]);
+        wait_drained($sformatf("lane %0d alone", lane), 2000);
+        spans   += last_window;
+        symbols += cand_length[built_ids[index]];
+      end
+      read_value("OVERLAY_CONFLICTS", REG_OVER_CONF, overlay_after);
+      if (spans != symbols + int'(overlay_after - overlay_before))
+        error($sformatf("lane %0d alone: %0d descriptors took %0d cycles with %0d overlay conflicts",
+                        lane, symbols, spans, overlay_after - overlay_before));
+    end
   endtask
 
   // ------------------------------------------------------------------------
