@@ -10,17 +10,18 @@ module drawknife_tb;
   // ========================================================================
   // Sizes, register map and modes
   // ========================================================================
-  localparam int LANES          = 4;
-  localparam int SLOTS          = 8;
-  localparam int LOAD_BEATS     = 576;
-  localparam int MAX_BEATS      = 16384;
-  localparam int MAX_RESULTS    = 16384;
-  localparam int MAX_IMAGES     = 4;
-  localparam int PORT_LATENCY   = 9;
-  localparam int DISPATCH_DELAY = 3;
-  localparam int PIPE_DELAY     = 6;
-  localparam int APB_TIMEOUT    = 64;
-  localparam int MAX_REPORTS    = 30;
+  localparam int LANES            = 4;
+  localparam int SLOTS            = 8;
+  localparam int LOAD_BEATS       = 576;
+  localparam int MAX_BEATS        = 16384;
+  localparam int MAX_RESULTS      = 16384;
+  localparam int MAX_IMAGES       = 4;
+  localparam int PORT_LATENCY     = 9;
+  localparam int DISPATCH_DELAY   = 3;
+  localparam int PIPE_DELAY       = 6;
+  localparam int APB_TIMEOUT      = 64;
+  localparam int MAX_REPORTS      = 30;
+  localparam int RESET_MIN_CYCLES = 16;
 
   // Wide vector words are preset to this pattern, which no file line holds,
   // to find files that are missing or short even in a two-state simulator.
@@ -1151,7 +1152,9 @@ module drawknife_tb;
 
   // AV1 candidates in which each symbol takes the context last used d
   // distinct contexts before, d from 0 to 9, or a new context when fewer
-  // are in use. Every place of the window is then revisited.
+  // are in use. Every place of the window is then revisited. One symbol in
+  // eight is 15, out of range in most contexts, so the top CDF entry of
+  // every base word is costed.
   task automatic build_shuffled(input int image, input int count, input int length);
     int recent [$];
     int distance;
@@ -1168,7 +1171,8 @@ module drawknife_tb;
           while (number inside {recent});
         end
         recent.push_front(number);
-        built_desc.push_back(make_descriptor(KIND_AV1, number, random_below(image_symbols(image, number)), 0));
+        built_desc.push_back(make_descriptor(KIND_AV1, number,
+                                             (random_below(8) == 0) ? 15 : random_below(image_symbols(image, number)), 0));
       end
       add_built();
     end
@@ -2008,7 +2012,7 @@ module drawknife_tb;
     wait_drained("reset case", 10000);
     check_counters("after core reset");
 
-    // short core reset during a core-register access
+    // core reset of the shortest allowed length during a core-register access
     fork
       begin
         apb_read(REG_CONTROL, value, slverr);
@@ -2016,7 +2020,7 @@ module drawknife_tb;
       begin
         while (!(psel === 1'b1 && penable === 1'b1)) @(posedge clk);
         core_reset_hold = 1;
-        wait_cycles(4);
+        wait_cycles(RESET_MIN_CYCLES);
         core_reset_hold = 0;
       end
     join
@@ -2040,7 +2044,7 @@ module drawknife_tb;
         begin
           wait_cycles(offset);
           core_reset_hold = 1;
-          wait_cycles(18);
+          wait_cycles(RESET_MIN_CYCLES);
           core_reset_hold = 0;
         end
       join
