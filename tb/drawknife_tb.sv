@@ -1249,14 +1249,13 @@ module drawknife_tb;
     end
   endtask
 
-  // Rotation through eight or more contexts of one lane's AV1 banks, which
+  // Rotation through eight or more contexts of AV1 banks 0 and 1, which
   // needs a read and a write for every symbol once round. It ends on a
   // symbol or, with bypass set, on a bypass bin.
-  task automatic build_long_rotation(input int image, input int lane, input int contexts, input int length,
-                                     input bit bypass);
+  task automatic build_long_rotation(input int image, input int contexts, input int length, input bit bypass);
     int number;
     for (int index = 0; index < length; index++) begin
-      number = 16 * (index % contexts) + 2 * lane + ((index % contexts) & 1);
+      number = 16 * (index % contexts) + ((index % contexts) & 1);
       built_desc.push_back(make_descriptor(KIND_AV1, number, random_below(image_symbols(image, number)), 0));
     end
     if (bypass) built_desc.push_back(make_descriptor(KIND_BYPASS, 0, 0, 0));
@@ -1692,7 +1691,7 @@ module drawknife_tb;
     // the same long rotations one after another.
     built_ids.delete();
     for (int length = 17; length <= 24; length++)
-      build_long_rotation(state_image, 0, 8 + length % 4, length, length % 2);
+      build_long_rotation(state_image, 8 + length % 4, length, length % 2);
     set_lane_modes(LANE_BURST);
     rate_lanes = '1;
     for (int lane = 0; lane < LANES; lane++) begin
