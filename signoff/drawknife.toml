@@ -124,6 +124,20 @@ names  = ["desc_data", "pwdata", "paddr"]
 reason = "descriptor bits 28:16 and 11:10 of every slot, pwdata bits above the widest writable field and paddr[1:0] are ignored by the interface"
 
 # --------------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "apb_regs"
+text   = ["default: begin"]
+reason = "the access state resets to IDLE and moves only among its three named codes, so the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "desc_dispatch"
+text   = ["if (slot_of(lane_index, j) < 8) begin", "if (slot_of(l, j) < 8) begin"]
+reason = "at LANES = 4 each lane has exactly two slot positions, both inside the beat"
+
+# --------------------------------------------------------------------------
 # Scan, added by the layout flow
 # --------------------------------------------------------------------------
 

@@ -919,6 +919,9 @@ module drawknife_tb;
       end
       default:       next_ready = 1'b1;
     endcase
+    // Nothing is taken at the result port until the core reset has acted,
+    // since the output register holds its power-up value until then.
+    if (!reset_flushed || rst_n !== 1'b1) next_ready = 1'b0;
     res_ready = next_ready;
     take      = (valid_now === 1'b1) && next_ready;
     if (take) take_result(data_now, present_cycle);
