@@ -21,6 +21,8 @@ and fill; area is the standard-cell area in um2.
    001   2d4c9fb   synthesis       --      --     --      --        --     63,592  10,618  001-first-synthesis.rst
    002   2d4c9fb   placement       -151.5  --     --      --        --     --      --      002-first-placement.rst
    003   2d4c9fb   global route    +12.0   0.0    -4.9    0         --     69,203  --      002-first-placement.rst
+   004   78d024b   detailed route  +1.5    0.0    +4.1    0         0      78,368  --      004-first-signoff.rst
+   005   78d024b   sign-off        -0.2    -0.5   +5.0    0         28     78,368  12,024  004-first-signoff.rst
    ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
 
 Run 002 is the placement before setup repair, and run 003 the same
