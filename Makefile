@@ -15,7 +15,7 @@ SHIFT_SDC   := constraints/shift.sdc
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl
 FLOORPLAN   := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE       := flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl
+PLACE       := flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/report_paths.tcl
 GROUTE      := flow/global_route.tcl flow/report_paths.tcl
 
 SCENES      := flow/settings.tcl flow/corners.tcl flow/modes.tcl flow/rc.tcl flow/supplies.tcl \
@@ -30,7 +30,7 @@ STAGE        = FLOW_HOOKS=$(LAYOUT_HOOKS) /usr/bin/time -f '%e' -o $(@D)/runtime
 
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
-.PHONY: all synth floorplan place global_route cts route eco gds views equiv images figure layout_figure check signoff clean FORCE \
+.PHONY: all synth floorplan place global_route cts route eco gds views equiv power_sources images figure layout_figure check signoff clean FORCE \
         test test-model test-vectors test-function test-flow test-floorplan test-early
 
 all: place
@@ -132,7 +132,8 @@ $(BUILD)/gds/drawknife.gds: $(BUILD)/gds/inputs.stamp
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep 'gds.py:' $(@D)/gds.log
 
-# Each corner's views come from a session of its own.
+# Each corner's views come from a session of its own; TT gives the clock
+# slew that is held to 60 ps.
 views: $(BUILD)/views/drawknife_ff.lib
 $(BUILD)/views/drawknife_ff.lib: $(BUILD)/views/inputs.stamp
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(@D)/drawknife_views.sdc
@@ -140,6 +141,9 @@ $(BUILD)/views/drawknife_ff.lib: $(BUILD)/views/inputs.stamp
 	    $(LAYOUT) flow/views.tcl > $(@D)/views_ss.log 2>&1 || { tail -20 $(@D)/views_ss.log; exit 1; }
 	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) VIEW_CORNER=ff \
 	    $(LAYOUT) flow/views.tcl > $(@D)/views_ff.log 2>&1 || { tail -20 $(@D)/views_ff.log; exit 1; }
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) VIEW_CORNER=tt \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_tt.log 2>&1 || { tail -20 $(@D)/views_tt.log; exit 1; }
+	@cat $(@D)/clock_slew_*.rpt
 	@ls -l $(@D)
 
 # The final netlist against the RTL, in the real folder behind build/.
@@ -150,6 +154,12 @@ equiv: $(BUILD)/eco/drawknife.def
 	    $(LAYOUT) flow/equiv_netlist.tcl > $(BUILD)/equiv/netlist.log 2>&1 || { tail -20 $(BUILD)/equiv/netlist.log; exit 1; }
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
 	$(call equiv_check,$(realpath $(BUILD))/equiv,$(RTL))
+
+# Supply feed points for the sign-off configuration, from the final grid.
+power_sources: $(BUILD)/eco/drawknife.def flow/power_sources.tcl
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=flow/power_sources.toml \
+	    $(LAYOUT) flow/power_sources.tcl > $(BUILD)/eco/power_sources.log 2>&1 || { tail -20 $(BUILD)/eco/power_sources.log; exit 1; }
+	@grep -c M9 flow/power_sources.toml
 
 # --------------------------------------------------------------------------
 # Pictures and checks

@@ -104,11 +104,8 @@ set arrivals [lmap pin [all_registers -rise_clock clk -edge_triggered -clock_pin
 }]
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-# Each macro gets a leaf buffer of its own, fed from the nearest tree net
-# whose arrival leaves one stage before the target, so the 25 fF pin slows
-# no register leaf. A second round moves each feed by the error that the
-# first one left.
-# Where no net lies in the window, it widens until one does.
+# Nearest tree net whose arrival lies in the window; where none does, the
+# window widens until one does.
 proc nearest_net {nets pin low high} {
     lassign [$pin getAvgXY] found pin_x pin_y
     for {set widen 0} {$widen <= 60} {incr widen 10} {
@@ -133,6 +130,10 @@ proc nearest_net {nets pin low high} {
     error "no tree net near $low to $high ps for [[$pin getInst] getName]"
 }
 
+# Each macro gets a leaf buffer of its own, fed from the nearest tree net
+# whose arrival leaves one stage before the target, so the 25 fF pin slows
+# no register leaf. A second round moves each feed by the error that the
+# first one left, where that gains.
 set db     [ord::get_db]
 set cell   [$db findMaster $macro_clock_cell]
 set target [expr {$register_mean - $macro_clock_lead}]

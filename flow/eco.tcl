@@ -12,8 +12,10 @@ set out_dir $::env(FLOW_OUT)
 # Settings
 # --------------------------------------------------------------------------
 
-set setup_margin    3
-set hold_margin     3
+# The ECO runs where setup is short of its target, hold misses or a limit
+# is broken. Setup aims past zero because sign-off extracts afresh.
+set setup_target    10
+set hold_target     3
 set filler_cells    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
                      FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route_layers    {M2 M7}
@@ -77,14 +79,14 @@ proc net_shapes {} {
     return $shapes
 }
 
-if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
+if {$setup_slack < $setup_target || $hold_slack < 0 || $limits > 0} {
     remove_fillers
     set before [net_shapes]
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold  -hold_margin  $hold_margin
+    repair_timing -setup -setup_margin $setup_target
+    repair_timing -hold  -hold_margin  $hold_target
     detailed_placement
     source $flow_dir/supplies.tcl
 

@@ -149,13 +149,3 @@ foreach inst [concat $overlays $av1_banks $hevc_banks] {
         [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
     $inst setPlacementStatus FIRM
 }
-
-# AV1 field: both pairs with their channels, kept for the crossbar's wires.
-set av1_field   {}
-set field_lines {}
-foreach pair_x [list $pair1_x $pair2_x] {
-    lappend field_lines [expr {$pair_x + $big_w / 2}] [expr {$pair_x + $big_w + $channel_width / 2}] \
-                        [expr {$pair_x + 1.5 * $big_w + $channel_width}]
-    lappend av1_field [list [expr {$pair_x - $macro_halo}] [expr {$middle_y - $macro_halo}] \
-                            [expr {$pair_x + $pair_w + $macro_halo}] [expr {$middle_y + 2 * $big_h + $macro_halo}]]
-}

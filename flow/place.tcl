@@ -28,6 +28,15 @@ global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 
 # --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# buffer_ports passes over inputs under case analysis (scan_en, scan_in), so
+# a second pass buffers every port that still meets logic.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+source $flow_dir/port_buffers.tcl
+
+# --------------------------------------------------------------------------
 # Repair and legalize
 # --------------------------------------------------------------------------
 

@@ -94,15 +94,19 @@ set north_pins {paddr* psel penable pwrite pwdata* prdata* pready pslverr
 # Power grid
 # --------------------------------------------------------------------------
 
+# The straps are dense because the block draws about 2.3 W/mm2 and each
+# rail is fed only from M9 points 50 um apart, with 3% drop allowed: every
+# layer from the M1 rails to the M9 mesh takes a share of that.
 set rail_width       0.018
 set m5_width         0.12
-set m5_pitch         10.8
+set m5_pitch         2.7
 set m6_width         0.288
-set m6_pitch         10.8
+set m6_pitch         2.7
 set m7_width         0.544
-set m7_pitch         21.6
-set mesh_width       1.6
-set mesh_pitch       32.4
+set m7_pitch         5.4
+set mesh_width       1.5
+set mesh_spacing     1.2
+set mesh_pitch       5.4
 
 # Extraction-rule values; the platform gives M8 and M9 no resistance.
 set m8_resistance    8.4e-3
@@ -126,4 +130,6 @@ set scan_strip       20.0
 # --------------------------------------------------------------------------
 
 set place_density    0.72
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set clock_ports      {clk pclk}
 set threads          8

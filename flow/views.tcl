@@ -21,7 +21,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-set libs [dict get [list ss $slow_libs ff $ff_libs] $corner]
+set libs [dict get [list ss $slow_libs ff $ff_libs tt $tt_libs] $corner]
 foreach lib [concat $libs $macro_libs] {
     read_liberty $lib
 }
@@ -39,6 +39,21 @@ write_spef $out_dir/drawknife_$corner.spef
 read_spef  $out_dir/drawknife_$corner.spef
 
 write_timing_model -library_name drawknife_$corner $out_dir/drawknife_$corner.lib
+
+# Clock slew at the register pins, held to 60 ps at TT
+set slew 0.0
+set worst ""
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    set value [get_property $pin slew_max]
+    if {$value > $slew} {
+        set slew  $value
+        set worst [get_full_name $pin]
+    }
+}
+set file [open $out_dir/clock_slew_$corner.rpt w]
+puts $file [format "clock slew at register pins (%s) %.1f ps at %s" $corner $slew $worst]
+close $file
 
 # --------------------------------------------------------------------------
 # Corner-free views, from the slow session
