@@ -192,18 +192,13 @@ foreach item $leaves {
 
 set ::clock_tree_built 1
 source $flow_dir/modes.tcl
-foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
 
 # --------------------------------------------------------------------------
 # Repair: setup at SS, hold at FF, both modes
 # --------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_limits
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -30,16 +30,13 @@ set ::clock_tree_built 1
 source $flow_dir/modes.tcl
 source $flow_dir/rc.tcl
 unset_dont_use $clock_gate_cells
-foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
 
 # The timer sees the extracted wires only once their SPEF is read.
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/routed.spef
+read_spef  $out_dir/routed.spef
+source $flow_dir/modes.tcl
 read_spef  $out_dir/routed.spef
 
 # --------------------------------------------------------------------------
@@ -84,7 +81,7 @@ if {$setup_slack < $setup_target || $hold_slack < 0 || $limits > 0} {
     set before [net_shapes]
 
     global_route -start_incremental
-    repair_design
+    repair_limits
     repair_timing -setup -setup_margin $setup_target
     repair_timing -hold  -hold_margin  $hold_target
     detailed_placement
@@ -126,6 +123,8 @@ write_def $out_dir/drawknife.def
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/drawknife.spef
+read_spef  $out_dir/drawknife.spef
+source $flow_dir/modes.tcl
 read_spef  $out_dir/drawknife.spef
 
 source $flow_dir/report_routing.tcl

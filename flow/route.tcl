@@ -36,11 +36,6 @@ set ::clock_tree_built 1
 source $flow_dir/modes.tcl
 source $flow_dir/rc.tcl
 unset_dont_use $clock_gate_cells
-foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
 
 # --------------------------------------------------------------------------
 # Global route
@@ -49,6 +44,10 @@ set_mode func
 # Without -allow_congestion an overflow stops the stage here.
 global_route -verbose -congestion_report_file $out_dir/congestion.rpt
 
+# The port budgets take their reference register again on the routes; the
+# loads of the constraints need the parasitics once more after that.
+estimate_parasitics -global_routing
+source $flow_dir/modes.tcl
 estimate_parasitics -global_routing
 source $flow_dir/report_scenes.tcl
 file copy -force $out_dir/scenes.rpt $out_dir/scenes_global_route.rpt
@@ -58,7 +57,7 @@ file copy -force $out_dir/scenes.rpt $out_dir/scenes_global_route.rpt
 # --------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
@@ -100,6 +99,8 @@ write_def $out_dir/drawknife.def
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/drawknife.spef
+read_spef  $out_dir/drawknife.spef
+source $flow_dir/modes.tcl
 read_spef  $out_dir/drawknife.spef
 
 source $flow_dir/report_routing.tcl
