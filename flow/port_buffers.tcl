@@ -43,10 +43,15 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        # The port keeps its own net, so no inner net carries the port's
+        # name into the netlist; the driver and any loads move behind the
+        # buffer.
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     incr added
 }
