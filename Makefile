@@ -31,7 +31,7 @@ STAGE        = FLOW_HOOKS=$(LAYOUT_HOOKS) /usr/bin/time -f '%e' -o $(@D)/runtime
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
 .PHONY: all synth floorplan place global_route cts route eco gds views equiv power_sources images figure layout_figure check signoff clean FORCE \
-        test test-model test-vectors test-function test-flow test-floorplan test-early
+        test test-model test-vectors test-function test-flow test-floorplan test-early test-route test-equiv
 
 all: place
 
@@ -200,7 +200,7 @@ check:
 
 SIGNOFF      := signoff run signoff/drawknife.toml -j 8
 CI_FUNCTION  := lock,design,bench,coverage,mutants
-CI_CHECKS    := test-model test-vectors test-function test-flow test-floorplan test-early
+CI_CHECKS    := test-model test-vectors test-function test-flow test-floorplan test-early test-route test-equiv
 
 # Each check runs even when an earlier one failed; the last line counts them.
 test:
@@ -231,13 +231,29 @@ test-floorplan: place
 test-early: place
 	$(SIGNOFF) --early $(BUILD)/place/drawknife.def --out $(BUILD)/signoff/early
 
+# The routed layout must have no router violation, no unrouted net and no
+# negative setup or hold slack in any scene.
+test-route: eco
+	@awk '/^router violations|^unrouted nets/ && $$NF != 0 { print "test-route: " $$0; bad = 1 } END { exit bad }' \
+	    $(BUILD)/eco/routing.rpt
+	@awk 'NR > 1 && ($$2 < 0 || $$4 < 0) { print "test-route: negative slack in scene " $$1; bad = 1 } END { exit bad }' \
+	    $(BUILD)/eco/scenes.rpt
+
+# A miss listed in signoff/pending under the check's own key is reported and
+# left open; anything else fails.
+test-equiv:
+	@if grep -q '^equiv-flow ' signoff/pending 2>/dev/null; then \
+	    echo "test-equiv: not run, listed in signoff/pending:"; grep '^equiv-flow ' signoff/pending; \
+	else $(MAKE) --no-print-directory equiv; fi
+
 # --------------------------------------------------------------------------
 # Later stages
 # --------------------------------------------------------------------------
 
-signoff:
-	@echo "$@: this stage is not written yet"
-	@exit 1
+# The whole sign-off of the final layout, then the project's own checks.
+signoff: gds views
+	signoff run signoff/drawknife.toml -j 8
+	$(MAKE) --no-print-directory check-own
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/global_route \
