@@ -146,12 +146,15 @@ $(BUILD)/views/drawknife_ff.lib: $(BUILD)/views/inputs.stamp
 	@cat $(@D)/clock_slew_*.rpt
 	@ls -l $(@D)
 
-# The final netlist against the RTL, in the real folder behind build/.
+# The final netlist against the RTL by way of the synthesized one, in the
+# real folder behind build/.
 equiv: $(BUILD)/eco/drawknife.def
 	rm -rf $(BUILD)/equiv
 	mkdir -p $(BUILD)/equiv/in/lib
 	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(BUILD)/equiv/in/net.v \
 	    $(LAYOUT) flow/equiv_netlist.tcl > $(BUILD)/equiv/netlist.log 2>&1 || { tail -20 $(BUILD)/equiv/netlist.log; exit 1; }
+	FLOW_NETLIST=$(BUILD)/synth/drawknife.v FLOW_OUT=$(BUILD)/equiv/in/synth.v \
+	    $(LAYOUT) flow/equiv_netlist.tcl > $(BUILD)/equiv/synth_netlist.log 2>&1 || { tail -20 $(BUILD)/equiv/synth_netlist.log; exit 1; }
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
 	$(call equiv_check,$(realpath $(BUILD))/equiv,$(RTL))
 
@@ -239,11 +242,13 @@ test-route: eco
 	@awk 'NR > 1 && ($$2 < 0 || $$4 < 0) { print "test-route: negative slack in scene " $$1; bad = 1 } END { exit bad }' \
 	    $(BUILD)/eco/scenes.rpt
 
-# A miss listed in signoff/pending under the check's own key is reported and
-# left open; anything else fails.
-test-equiv:
+# The flow's own equivalence proof stands open in signoff/pending while it
+# cannot finish on the whole netlist; the sign-off's equiv and rtl checks
+# then prove the CI layout equal to the synthesized netlist and the RTL.
+test-equiv: eco
 	@if grep -q '^equiv-flow ' signoff/pending 2>/dev/null; then \
-	    echo "test-equiv: not run, listed in signoff/pending:"; grep '^equiv-flow ' signoff/pending; \
+	    echo "test-equiv: eqcheck not run, listed in signoff/pending:"; grep '^equiv-flow ' signoff/pending; \
+	    $(SIGNOFF) --only equiv,rtl --out $(BUILD)/signoff/equiv; \
 	else $(MAKE) --no-print-directory equiv; fi
 
 # --------------------------------------------------------------------------
