@@ -1,6 +1,6 @@
 # ==========================================================================
 # equiv_netlist.tcl
-# Final netlist without scan outputs and physical cells
+# Netlist for the equivalence check, scan outputs taken off
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -9,7 +9,17 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_db $::env(FLOW_IN)/drawknife.odb
+
+# Either a layout's database or the synthesized netlist
+if {[info exists ::env(FLOW_NETLIST)]} {
+    foreach lib [concat $slow_libs $macro_libs] {
+        read_liberty $lib
+    }
+    read_verilog $::env(FLOW_NETLIST)
+    link_design drawknife
+} else {
+    read_db $::env(FLOW_IN)/drawknife.odb
+}
 
 # The scan outputs are taken off, as they are off the reference: with
 # scan_en held low they only repeat a constant.
