@@ -14,18 +14,27 @@ TOOL_VERSIONS    = $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>
 # Equivalence
 # --------------------------------------------------------------------------
 
-EQUIV_JOB        := tools/equiv.yaml
-EQUIV_LIBS        = $(filter-out %SRAM% %FAKE%, \
-                      $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*))
+EQUIV_JOBS       := tools/equiv.yaml tools/equiv_layout.yaml
+EQUIV_LIBS        = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*), \
+                      $(if $(findstring _SRAM_,$(lib))$(findstring _FAKE,$(lib)),,$(lib)))
+EQUIV_MACRO_LIBS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_64x256.lib fakeram7_64x28.lib)
 
-# $(1) is the run folder by its real path, $(2) the RTL. eqcheck refuses
-# paths through links and inputs in its working folder, so the job runs in
-# the real folder with its inputs one level down; only exit 0 passes.
+# $(1) is the run folder by its real path, $(2) the RTL. The synthesized
+# netlist is proved against the RTL, and the final one against the
+# synthesized; a direct proof of the final netlist against the RTL ran out
+# of an hour's budget over the layout's rebuilt logic and copied gates.
+# eqcheck refuses paths through links and inputs in its working folder, so
+# the jobs run in the real folder with their inputs one level down; only
+# exit 0 passes.
 define equiv_check
-	gatesyn ref --top drawknife $(addprefix --lib ,$(EQUIV_LIBS)) \
-	    --blackbox fakeram7_64x256 fakeram7_64x28 --remove-port scan_out \
+	gatesyn ref --top drawknife $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)) \
+	    --blackbox fakeram7_64x256 --blackbox fakeram7_64x28 --remove-port scan_out \
 	    -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	for lib in $(EQUIV_LIBS); do zcat -f $$lib > $(1)/in/lib/$$(basename $$lib .gz); done
-	cp $(EQUIV_JOB) $(1)/job.yaml
-	cd $(1) && eqcheck --config job.yaml > check.log 2>&1; status=$$?; tail -8 $(1)/check.log; exit $$status
+	for lib in $(EQUIV_LIBS) $(EQUIV_MACRO_LIBS); do zcat -f $$lib > $(1)/in/lib/$$(basename $$lib .gz); done
+	cp $(EQUIV_JOBS) $(1)/
+	for job in $(notdir $(EQUIV_JOBS)); do \
+	    (cd $(1) && eqcheck --config $$job > $${job%.yaml}.out 2>&1); status=$$?; \
+	    echo "$$job: exit $$status"; tail -2 $(1)/$${job%.yaml}.out; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
 endef
