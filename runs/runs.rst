@@ -23,8 +23,15 @@ and fill; area is the standard-cell area in um2.
    003   2d4c9fb   global route    +12.0   0.0    -4.9    0         --     69,203  --      002-first-placement.rst
    004   78d024b   detailed route  +1.5    0.0    +4.1    0         0      78,368  --      004-first-signoff.rst
    005   78d024b   sign-off        -0.2    -0.5   +5.0    0         28     78,368  12,024  004-first-signoff.rst
+   006   76768eb   sign-off        +13.3   0.0    +7.8    0         0      77,798  --      006-signoff-pass.rst
+   007   3d3dace   sign-off        +14.4   0.0    +8.3    0         0      78,882  12,044  006-signoff-pass.rst
    ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
 
 Run 002 is the placement before setup repair, and run 003 the same
 placement after repair with its first global route; hold in 003 is with
 ideal clocks.
+
+Run 006's slacks are the layout tool's; its sign-off was stopped after the
+structure, rtl and gatesim failures. Run 007 is the signed-off layout, and
+runs/signoff.csv holds its figures, written by the sign-off command's
+--record option.
