@@ -14,7 +14,7 @@ drawknife is delivered as one hardened block for each encoder core, placed
 beside that core's mode-decision block. The descriptor and result ports face
 mode decision on the west edge, the state-load port faces the entropy coder
 on the south edge, and APB, clocks, resets and scan enter on the north edge.
-The outline is 241.272 x 193.860 um (die), with the core inset by 2.16 um on
+The outline is 241.542 x 193.860 um (die), with the core inset by 2.16 um on
 every side.
 
 2 Hand-off views
@@ -47,8 +47,8 @@ the clock ports, so that the fast view carries fast clock-to-output delays.
 
 clk (680 ps) and pclk (5 ns) are asynchronous to each other and need no
 phase relation at the SoC level. Both are balanced inside the block; the
-insertion delay of clk is about 259 ps at SS and 158 ps at FF (mean over its
-14,591 sinks), and of pclk about 59 ps and 35 ps. The port budgets count
+insertion delay of clk is about 264 ps at SS and 162 ps at FF (mean over its
+sinks), and of pclk about 61 ps and 36 ps. The port budgets count
 from the mean clock arrival at the block's registers, so the SoC clock tree
 should deliver clk to the block's pin early by that insertion delay when it
 balances the block against mode decision.

@@ -254,14 +254,18 @@ load and descriptor registers.
 8.1 Outline
 -----------
 
-The outline is derived from the synthesized netlist with its scan flops at
-66% utilization, counting standard cells and macros over the core, and an
-aspect ratio of 1.25, wider than tall. The cells take 10,618 um2 and the
-macros 19,024 um2 (twelve 33.25 x 46.80 um and four 14.63 x 6.00 um), so
-the core is 44,912 um2: 236.952 x 189.540 um, inset 2.16 um in a die of
-241.272 x 193.860 um. The inset and the macro rows lie on a 2.16 um grid,
-where the 0.27 um rows and the 0.048 um M4 tracks meet, so macro pins land
-on track.
+The outline is derived from the synthesized netlist with its scan flops and
+port buffers at 66% utilization, counting standard cells and macros over the
+core, and an aspect ratio of 1.25, wider than tall. The cells take
+10,652 um2 and the macros 19,024 um2 (twelve 33.25 x 46.80 um and four
+14.63 x 6.00 um), so the core is 44,963 um2: 237.222 x 189.540 um (aspect
+ratio 1.2516 after the width is rounded to the site grid), inset 2.16 um in
+a die of 241.542 x 193.860 um. The inset and the macro rows lie on a 2.16 um
+grid, where the 0.27 um rows and the 0.048 um M4 tracks meet, so macro pins
+land on track.
+
+This outline is frozen with the RTL (section 10). After the clock trees,
+repair and fill, cells and taps cover 69.4% of the core with the macros.
 
 8.2 Bands
 ---------
@@ -395,3 +399,11 @@ With all four lanes ending candidates in the same cycle the end token
 serializes them, so the latency figure is 6 for a lane alone and 9 when
 four lanes end together. Candidates shorter than four descriptors on
 average limit the block to one result per cycle.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 3d3dace, with the outline of section 8.1: die
+241.542 x 193.860 um, core 237.222 x 189.540 um. Later changes to the RTL
+need a reason from a report, a review finding or a failing test, and are
+made as an ECO on the routed database, with the RTL change as a patch.
