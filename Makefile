@@ -242,14 +242,9 @@ test-route: eco
 	@awk 'NR > 1 && ($$2 < 0 || $$4 < 0) { print "test-route: negative slack in scene " $$1; bad = 1 } END { exit bad }' \
 	    $(BUILD)/eco/scenes.rpt
 
-# The flow's own equivalence proof stands open in signoff/pending while it
-# cannot finish on the whole netlist; the sign-off's equiv and rtl checks
-# then prove the CI layout equal to the synthesized netlist and the RTL.
+# The flow's last netlist is proved equal to the RTL.
 test-equiv: eco
-	@if grep -q '^equiv-flow ' signoff/pending 2>/dev/null; then \
-	    echo "test-equiv: eqcheck not run, listed in signoff/pending:"; grep '^equiv-flow ' signoff/pending; \
-	    $(SIGNOFF) --only equiv,rtl --out $(BUILD)/signoff/equiv; \
-	else $(MAKE) --no-print-directory equiv; fi
+	$(MAKE) --no-print-directory equiv
 
 # --------------------------------------------------------------------------
 # Later stages

@@ -78,9 +78,10 @@ reset run on the RTL, the synthesized and the final netlist, the update loop
 with 24.6 to 27.4 ps of setup slack in the four lanes and no exception on
 it, and the SLVT share of 21.7%.
 
-Still open: the flow's own equivalence proof with eqcheck ran out of its
-hour on the whole netlist (exit 2) and stands in signoff/pending; the
-sign-off's equiv and rtl checks prove the same netlist. The macro figures
+The flow's own equivalence proof with eqcheck, split into two jobs (the
+synthesized netlist against the RTL, then the final netlist against the
+synthesized one), proved this layout's netlist equal in 47 s, where one job
+from the RTL to the final netlist had run out of its hour. The macro figures
 rest on the typical-only fakeram views and the stated macro power, so
 power, IR drop and the macro paths are estimates. runs/signoff.csv is
 written by ``signoff run --record`` from this run.
