@@ -87,7 +87,7 @@ The table below lists the findings of both readings.
      - Valid bits of the tag array, the window and the update register run
        on the lane's ungated clock.
      - run ``core_reset`` (reset mid-candidate, then a load and the same
-       contexts); the four-state reset run
+       contexts); the four-state reset run ``make check-reset``
    * - DR-7
      - An adapted CDF reaches a zero-width interval, which has no leading
        one to normalize.
@@ -102,14 +102,17 @@ The table below lists the findings of both readings.
      - serious
      - 25 um channels, with M5 and M7 over the AV1 field kept for the
        crossbar and the straps there at a wide pitch.
-     - global-route congestion map of the first floorplan (runs/)
+     - global-route congestion map of the first floorplan: no overflow,
+       worst spot at the inner columns' pin edges, not in the channels
+       (runs/002-first-placement.rst)
    * - DR-9
      - LANES at 5 has no overlay site; at 2 or 3 the throughput goal is out
        of reach.
      - minor
      - The build starts at LANES = 4; a change of LANES restates the floorplan
        and the goal before RTL freeze.
-     - first synthesis count and the LANES decision (runs/)
+     - first synthesis count, 63,592 cells, and LANES kept at 4
+       (runs/001-first-synthesis.rst)
    * - DR-10
      - The locked cells figure of 160,000 lets synthesis hold 240,000 cells.
      - minor
@@ -122,7 +125,8 @@ The table below lists the findings of both readings.
      - Bank arbiters at the centre of the bank field; each lane's issue
        logic at the edge of its band nearest to them; the tag compare moved
        a stage earlier (D), so the request starts from a register.
-     - worst request-to-grant path of the first placed timing (runs/)
+     - worst request-to-grant path of the first placed timing, +19.7 ps
+       (runs/002-first-placement.rst)
    * - DR-12
      - A core reset shorter than a pclk period can be missed by a pending
        APB access, which then ends normally.
@@ -144,7 +148,8 @@ The table below lists the findings of both readings.
      - minor
      - Budgets of 360, 390 and 290 ps inside for descriptors, results and
        state load; the load beat is registered at the south edge.
-     - port paths of the first placed timing (runs/)
+     - port paths of the first placed timing, +21.5 ps in and +66.7 ps out
+       (runs/002-first-placement.rst); port budgets in every sign-off run
    * - R2-1
      - A load waiting during a gap inside a candidate is taken once the
        pipelines drain, and the rest of the candidate is costed from the
