@@ -304,13 +304,19 @@ the south edge (M5), and APB, clocks, resets and scan on the north edge
 8.4 Power grid
 --------------
 
-The grid has M1 rails, straps of 0.12 um on M5 and 0.288 um on M6 at a
-10.8 um pitch, 0.544 um on M7 at 21.6 um, and a mesh of 1.6 um straps on M8
-and M9 at 32.4 um. Over the AV1 field, M5 and M7 straps run only on the
-column and channel centre lines, about 29 um apart, so the crossbar keeps
-its tracks. Macro grids join the macros' M4 power pins. Via arrays between
-M6 and M7 and between M8 and M9 use cut pitches of 0.078 and 0.114 um to
-keep the via spacing rules. Taps are placed every 25 um.
+The block draws about 110 mW on the sustained workload, 2.3 W/mm2 over its
+core, and each rail is fed only at M9 points 50 um apart, so every layer
+from the rails to the mesh takes a share of the 3% drop. The grid has
+rails on M1 and M2, straps of 0.12 um on M5 and 0.288 um on M6 at a 2.7 um
+pitch, 0.544 um on M7 at 5.4 um, and a mesh of 1.5 um straps on M8 and M9
+at 5.4 um. The plan's wider strap pitch over the AV1 field was tried first
+and dropped: with it the drop reached 6% over the core and 29% at the HEVC
+banks (runs/004-first-signoff.rst), while the crossbar routes without
+overflow or violations on the dense grid. Macro grids join every macro's
+M4 power pins to M5. Via arrays between M6 and M7 and between M8 and M9 use
+cut pitches of 0.078 and 0.114 um to keep the via spacing rules. The M2
+rails keep the router's V1 vias clear of the deck's corner-to-corner rule.
+Taps are placed every 25 um.
 
 8.5 Clock trees
 ---------------
