@@ -85,3 +85,11 @@ from the RTL to the final netlist had run out of its hour. The macro figures
 rest on the typical-only fakeram views and the stated macro power, so
 power, IR drop and the macro paths are estimates. runs/signoff.csv is
 written by ``signoff run --record`` from this run.
+
+The feed points in the sign-off configuration were still those generated
+from the first grid when run 007 was made; the IR check accepted them,
+since each lay on an M9 strap of the dense mesh. They were then replaced by
+the points generated from the final grid (flow/power_sources.toml), which sit
+nearer the 50 um bump columns, and power and ir were run again on the same
+layout: both passed, with 109.83 mW and a worst drop of 2.42% (17.0 mV)
+against 2.48% before.
