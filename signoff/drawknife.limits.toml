@@ -87,3 +87,9 @@ min = 1.0
 [[goal]]
 figure = "bench_result_latency"
 max = 10
+
+# Outline fixed at RTL freeze: 241.542 x 193.860 um die (core 237.222 x
+# 189.540 um, 66% utilization, aspect 1.25, 2.16 um inset).
+[[goal]]
+figure = "die_area_um2"
+max = 46826
