@@ -235,12 +235,9 @@ test-early: place
 	$(SIGNOFF) --early $(BUILD)/place/drawknife.def --out $(BUILD)/signoff/early
 
 # The routed layout must have no router violation, no unrouted net and no
-# negative setup or hold slack in any scene.
+# negative setup or hold slack in any scene, and both reports must be whole.
 test-route: eco
-	@awk '/^router violations|^unrouted nets/ && $$NF != 0 { print "test-route: " $$0; bad = 1 } END { exit bad }' \
-	    $(BUILD)/eco/routing.rpt
-	@awk 'NR > 1 && ($$2 < 0 || $$4 < 0) { print "test-route: negative slack in scene " $$1; bad = 1 } END { exit bad }' \
-	    $(BUILD)/eco/scenes.rpt
+	@awk -f checks/routed_layout.awk $(BUILD)/eco/routing.rpt $(BUILD)/eco/scenes.rpt
 
 # The flow's last netlist is proved equal to the RTL.
 test-equiv: eco
