@@ -7,15 +7,18 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name clk  -period 10000 [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
+# The tester drives both clocks from one source, rising in phase, so the
+# two are one synchronous pair in shift and every path between them is timed.
+create_clock -name clk  -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name pclk -period 10000 -waveform {0 5000} [get_ports pclk]
 
 set_clock_uncertainty -setup 20 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold   8 [get_clocks {clk pclk}]
 
 # Shift mode holds every scan mux on its scan input and opens every clock
-# gate.
+# gate. The tester keeps both resets released while it shifts.
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # --------------------------------------------------------------------------
 # Derates
@@ -97,22 +100,6 @@ set_output_delay {*}$apb_side -min    0 $apb_outputs
 # Clock domain crossings
 # --------------------------------------------------------------------------
 
-# The functional handshake paths between the two domains stay bounded as in
-# functional mode. The one chain that passes from pclk flops to clk flops
-# does so through a lockup latch.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 680 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold between the two tester clocks is not checked across domains.
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
-# Hold between the two tester clocks is not checked across domains.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# --------------------------------------------------------------------------
-# Reset inputs
-# --------------------------------------------------------------------------
-
-# Both resets enter only a two-flop reset synchronizer, bounded as in
-# functional mode.
-set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# The synchronizer absorbs any hold miss at its first stage.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# None. Chain 0 passes from pclk flops to clk flops through a lockup latch
+# that opens on the low phase of pclk, so that hop has half a period of
+# hold margin and is timed with the real latencies of both trees.

@@ -389,6 +389,7 @@ given below.
 9 Scan
 ======
 
-In shift mode (scan_en high) clk and pclk run at 100 MHz and every clock
-gate is open. The 12 chains run from scan_in[k] to scan_out[k]. Chains are
+In shift mode (scan_en high) the tester drives clk and pclk from one
+100 MHz source, rising together and in phase, and holds rst_n and presetn
+high. Every clock gate is open. The 12 chains run from scan_in[k] to scan_out[k]. Chains are
 stitched after synthesis; in the RTL, scan_out is tied to 0.

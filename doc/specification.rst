@@ -243,8 +243,14 @@ synchronously, because no ASAP7 scan flop has an asynchronous reset. Only
 control registers are reset; data registers are qualified by reset valid
 bits.
 
-The modes are func and shift. In shift both clocks run at 100 MHz, and
-scan_en opens every clock gate. Clock gates sit on each lane's pipeline
+The modes are func and shift. In shift the tester drives clk and pclk
+from one 100 MHz source, both rising on the same edge and in phase, holds
+scan_en high, which opens every clock gate, and holds rst_n and presetn
+high. The two clocks are then one synchronous pair, and every path between
+them is timed with the real latencies of both trees. The one chain that
+passes from pclk flops to clk flops does so through a lockup latch that is
+open while pclk is low, so the hop into the clk flop has half a period for
+setup and half a period of hold margin. Clock gates sit on each lane's pipeline
 registers, on the tag array entries, on each window entry and on the wide
 load and descriptor registers.
 
