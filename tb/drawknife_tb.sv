@@ -226,8 +226,10 @@ module drawknife_tb;
   logic [34:0]  agreed_value [$];
   int           agreed_lane  [$];
 
-  // candidates of the case read last, per lane in order
+  // candidates of the case read last, per lane in order, and all of them
+  // in the order of the beats that carry their first descriptors
   int           case_cands   [LANES][$];
+  int           case_order   [$];
   int           case_image;
   logic [7:0]   case_plan    [$];
   int           case_image2;
@@ -290,6 +292,10 @@ module drawknife_tb;
     int        result_count;
     int        lane;
     logic [31:0] stream   [LANES][$];
+    int          stream_beat[LANES][$];
+    int          first_beat [LANES][$];
+    int          head       [LANES];
+    int          earliest;
     logic [63:0] expected [LANES][$];
     logic [63:0] expected2[LANES][$];
 
@@ -327,6 +333,7 @@ module drawknife_tb;
         descriptor = file_beats[beat][32*slot +: 32];
         if (descriptor[31:30] != 2'd0) begin
           stream[slot % LANES].push_back(descriptor);
+          stream_beat[slot % LANES].push_back(beat);
           plan[2 * (slot % LANES) + slot / LANES] = 1'b1;
         end
       end
@@ -358,6 +365,7 @@ module drawknife_tb;
       length = 0;
       for (int index = 0; index < stream[lane].size(); index++) begin
         store_desc.push_back(stream[lane][index]);
+        if (length == 0) first_beat[lane].push_back(stream_beat[lane][index]);
         length++;
         if (stream[lane][index][29]) begin
           if (count >= expected[lane].size()) begin
@@ -383,6 +391,20 @@ module drawknife_tb;
       if (count != expected[lane].size())
         abort_run($sformatf("vectors: case %s lane %0d has %0d candidates and %0d results",
                             name, lane, count, expected[lane].size()));
+    end
+
+    // merge of the lanes by first beat, lower lane first within a beat
+    case_order.delete();
+    for (lane = 0; lane < LANES; lane++) head[lane] = 0;
+    forever begin
+      earliest = -1;
+      for (lane = 0; lane < LANES; lane++)
+        if (head[lane] < case_cands[lane].size()
+            && (earliest < 0 || first_beat[lane][head[lane]] < first_beat[earliest][head[earliest]]))
+          earliest = lane;
+      if (earliest < 0) break;
+      case_order.push_back(case_cands[earliest][head[earliest]]);
+      head[earliest]++;
     end
 
     $display("INFO: case %s: %0d beats, %0d results, candidates per lane %0d %0d %0d %0d",
@@ -414,6 +436,7 @@ module drawknife_tb;
 
   // sender state
   logic [7:0]  plan_q        [$];
+  int          pool_q        [$];
   int          send_q        [LANES][$];
   int          send_pos      [LANES];
   bit          beat_held;
@@ -477,6 +500,10 @@ module drawknife_tb;
   int          last_window;
   int          flag_counts   [3];
   bit          count_enable;
+  int          result_lanes  [$];
+  int          result_cycles [$];
+  int          result_sizes  [$];
+  int          result_ids    [$];
 
   task automatic clear_statistics();
     first_beat_seen   = 0;
@@ -486,6 +513,10 @@ module drawknife_tb;
     rate_count        = 0;
     worst_latency     = 0;
     worst_delay       = 0;
+    result_lanes.delete();
+    result_cycles.delete();
+    result_sizes.delete();
+    result_ids.delete();
   endtask
 
   // ========================================================================
@@ -556,6 +587,40 @@ module drawknife_tb;
     return count;
   endfunction
 
+  function automatic int lane_unsent(input int lane);
+    int total;
+    total = 0;
+    for (int index = 0; index < send_q[lane].size(); index++) total += cand_length[send_q[lane][index]];
+    return total - send_pos[lane];
+  endfunction
+
+  // descriptors given to the lane whose result has not come back
+  function automatic int lane_outstanding(input int lane);
+    int total;
+    total = lane_unsent(lane);
+    if (lane_open[lane]) total += int'(open_rec[lane].symbols);
+    for (int index = 0; index < pending_q[lane].size(); index++)
+      total += int'(pending_q[lane][index].symbols);
+    return total;
+  endfunction
+
+  // Candidates of the pool get their lane as their first descriptor goes
+  // into a beat. A lane can start one when it is ready and has fewer than
+  // two descriptors left to send, and of those lanes the one with the fewest
+  // descriptors outstanding takes it, the lower lane on a tie.
+  task automatic place_from_pool(input logic [LANES-1:0] lanes_ready);
+    int chosen;
+    while (pool_q.size() != 0) begin
+      chosen = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes_ready[lane] && lane_unsent(lane) < 2
+            && (chosen < 0 || lane_outstanding(lane) < lane_outstanding(chosen)))
+          chosen = lane;
+      if (chosen < 0) break;
+      send_q[chosen].push_back(pool_q.pop_front());
+    end
+  endtask
+
   // Fields that no costing rule reads carry noise in random traffic
   function automatic logic [31:0] scrambled(input logic [31:0] descriptor);
     logic [31:0] noise;
@@ -610,6 +675,7 @@ module drawknife_tb;
       for (int index = 0; index < SLOTS; index++) beat_data[32*index +: 32] = slot[index];
       return;
     end
+    place_from_pool(lanes_ready);
     for (int lane = 0; lane < LANES; lane++) begin
       upper_only = 0;
       if (pack_mode == PACK_FULL) begin
@@ -727,6 +793,10 @@ module drawknife_tb;
     end
     expected = pending_q[lane].pop_front();
     lane_results[lane]++;
+    result_lanes.push_back(lane);
+    result_cycles.push_back(int'(shown_cycle));
+    result_sizes.push_back(int'(expected.symbols));
+    result_ids.push_back(int'(expected.candidate));
     if (word[43]) flag_counts[0]++;
     if (word[44]) flag_counts[1]++;
     if (word[45]) flag_counts[2]++;
@@ -806,6 +876,7 @@ module drawknife_tb;
     end
     beat_held       = 0;
     plan_q.delete();
+    pool_q.delete();
     result_stalled  = 0;
     load_state      = LOAD_IDLE;
     load_held       = 0;
@@ -1021,11 +1092,12 @@ module drawknife_tb;
         total += cand_length[send_q[lane][index]];
       total -= send_pos[lane];
     end
+    for (int index = 0; index < pool_q.size(); index++) total += cand_length[pool_q[index]];
     return total;
   endfunction
 
   function automatic bit all_sent();
-    if (beat_held) return 0;
+    if (beat_held || pool_q.size() != 0) return 0;
     for (int lane = 0; lane < LANES; lane++)
       if (send_q[lane].size() != 0) return 0;
     return 1;
@@ -1038,6 +1110,7 @@ module drawknife_tb;
   endfunction
 
   task automatic report_missing(input string where);
+    if (pool_q.size() != 0) error($sformatf("%s: %0d candidates never placed on a lane", where, pool_q.size()));
     for (int lane = 0; lane < LANES; lane++) begin
       if (send_q[lane].size() != 0 || lane_open[lane] || pending_q[lane].size() != 0)
         error($sformatf("%s: lane %0d has %0d candidates unsent, %0d open, %0d results missing",
@@ -1272,54 +1345,6 @@ module drawknife_tb;
         send_q[lane].push_back(built_ids[(index + lane * built_ids.size() / LANES) % built_ids.size()]);
   endtask
 
-  function automatic int lane_total(input int lane);
-    int total;
-    total = 0;
-    for (int index = 0; index < send_q[lane].size(); index++) total += cand_length[send_q[lane][index]];
-    return total - send_pos[lane];
-  endfunction
-
-  // Mode decision may give any candidate to any lane, and a candidate's cost
-  // does not depend on its lane. Whole candidates move from the busiest lane
-  // to the least busy one for as long as that lowers the busiest lane's total.
-  task automatic balance_lanes();
-    int total [LANES];
-    int busiest;
-    int idlest;
-    int best_index;
-    int best_peak;
-    int peak;
-    int length;
-    int moves;
-    moves = 0;
-    forever begin
-      for (int lane = 0; lane < LANES; lane++) total[lane] = lane_total(lane);
-      busiest = 0;
-      idlest  = 0;
-      for (int lane = 1; lane < LANES; lane++) begin
-        if (total[lane] > total[busiest]) busiest = lane;
-        if (total[lane] < total[idlest])  idlest  = lane;
-      end
-      best_index = -1;
-      best_peak  = total[busiest];
-      for (int index = 0; index < send_q[busiest].size(); index++) begin
-        length = cand_length[send_q[busiest][index]];
-        peak   = (total[busiest] - length > total[idlest] + length) ? total[busiest] - length
-                 : total[idlest] + length;
-        if (peak < best_peak) begin
-          best_peak  = peak;
-          best_index = index;
-        end
-      end
-      if (best_index < 0 || send_pos[busiest] != 0 || send_pos[idlest] != 0) break;
-      send_q[idlest].push_back(send_q[busiest][best_index]);
-      send_q[busiest].delete(best_index);
-      moves++;
-    end
-    $display("INFO: %0d candidates moved, descriptors per lane %0d %0d %0d %0d", moves,
-             total[0], total[1], total[2], total[3]);
-  endtask
-
   task automatic set_lane_modes(input int mode);
     for (int lane = 0; lane < LANES; lane++) lane_mode[lane] = mode;
   endtask
@@ -1537,32 +1562,124 @@ module drawknife_tb;
   // ------------------------------------------------------------------------
   // workload
   // ------------------------------------------------------------------------
-  task automatic run_workload();
-    real         throughput;
+  // One pass of the workload from an idle block, with every candidate placed
+  // at send time or on its lane in the vectors. The figure is the sum of the
+  // lane rates inside the window from the latest first result of a lane to
+  // the earliest last result. A lane's rate is taken between two of its
+  // results in the window, so that it covers whole candidates. A result
+  // leaves exactly 6 cycles after its last descriptor issues, so the cycles
+  // between two results of a lane are those in which it issued the later
+  // candidates.
+  task automatic workload_pass(input string figure, input bit placed_at_send);
+    int          cycles  [LANES][$];
+    int          sizes   [LANES][$];
+    int          home    [int];
+    int          carried [LANES];
+    real         rates   [LANES];
+    int          opens;
+    int          closes;
+    int          from_index;
+    int          to_index;
+    int          symbols;
+    int          moved;
     int          span;
+    int unsigned sent_before;
+    real         rate;
+    real         whole;
+    logic [31:0] bank_before;
+    logic [31:0] overlay_before;
+    logic [31:0] bank;
+    logic [31:0] overlay;
+
+    read_value("BANK_CONFLICTS", REG_BANK_CONF, bank_before);
+    read_value("OVERLAY_CONFLICTS", REG_OVER_CONF, overlay_before);
+    clear_statistics();
+    sent_before = desc_total;
+    if (placed_at_send)
+      for (int index = 0; index < case_order.size(); index++) pool_q.push_back(case_order[index]);
+    else
+      queue_case();
+    traffic_on = 1;
+    wait_drained(figure, 20000);
+    traffic_on = 0;
+
+    // lane records
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (case_cands[lane][index]) home[case_cands[lane][index]] = lane;
+    moved = 0;
+    for (int lane = 0; lane < LANES; lane++) carried[lane] = 0;
+    for (int index = 0; index < result_lanes.size(); index++) begin
+      cycles[result_lanes[index]].push_back(result_cycles[index]);
+      sizes[result_lanes[index]].push_back(result_sizes[index]);
+      carried[result_lanes[index]] += result_sizes[index];
+      if (home[result_ids[index]] != result_lanes[index]) moved++;
+    end
+
+    // window
+    opens  = 0;
+    closes = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (cycles[lane].size() < 3) begin
+        error($sformatf("%s: lane %0d gave %0d results, too few for the window", figure, lane,
+                        cycles[lane].size()));
+        return;
+      end
+      if (cycles[lane][0] > opens) opens = cycles[lane][0];
+      if (lane == 0 || cycles[lane][$] < closes) closes = cycles[lane][$];
+    end
+
+    // lane rates
+    rate = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      from_index = -1;
+      to_index   = -1;
+      foreach (cycles[lane][index]) begin
+        if (from_index < 0 && cycles[lane][index] >= opens) from_index = index;
+        if (cycles[lane][index] <= closes) to_index = index;
+      end
+      if (from_index < 0 || to_index <= from_index) begin
+        error($sformatf("%s: window %0d to %0d holds fewer than two results of lane %0d",
+                        figure, opens, closes, lane));
+        return;
+      end
+      symbols = 0;
+      for (int index = from_index + 1; index <= to_index; index++) symbols += sizes[lane][index];
+      rates[lane] = real'(symbols) / real'(cycles[lane][to_index] - cycles[lane][from_index]);
+      if (rates[lane] > 1.0)
+        error($sformatf("%s: lane %0d issued %0d descriptors in %0d cycles", figure, lane, symbols,
+                        cycles[lane][to_index] - cycles[lane][from_index]));
+      rate += rates[lane];
+    end
+
+    // whole pass, first beat to last result less the port latency
+    span  = int'(last_result_cycle) - int'(first_beat_cycle) - PORT_LATENCY + 1;
+    whole = real'(desc_total - sent_before) / real'(span);
+
+    read_value("BANK_CONFLICTS", REG_BANK_CONF, bank);
+    read_value("OVERLAY_CONFLICTS", REG_OVER_CONF, overlay);
+    $display("INFO: %s: %0d candidates on another lane than in the vectors, descriptors per lane %0d %0d %0d %0d",
+             figure, moved, carried[0], carried[1], carried[2], carried[3]);
+    $display("INFO: %s: %0d descriptors, first beat in cycle %0d, last result in cycle %0d, window %0d to %0d",
+             figure, desc_total - sent_before, first_beat_cycle, last_result_cycle, opens, closes);
+    $display("INFO: %s: lane rates %0.4f %0.4f %0.4f %0.4f", figure, rates[0], rates[1], rates[2], rates[3]);
+    $display("INFO: %s: BANK_CONFLICTS %0d OVERLAY_CONFLICTS %0d", figure, bank - bank_before,
+             overlay - overlay_before);
+    $display("INFO: %s over the whole pass %0.4f", figure, whole);
+    $display("FIGURE %s %0.4f", figure, rate);
+  endtask
+
+  // The workload is sent twice from the same state, first placed at send
+  // time and then on the lanes of the vectors.
+  task automatic run_workload();
     logic [31:0] bank;
     logic [31:0] overlay;
     watchdog_cycles = 30000;
     read_case("workload", 0);
     load_image_now(case_image);
-    clear_statistics();
     pack_mode = PACK_FULL;
-    queue_case();
-    $display("INFO: descriptors per lane in the case %0d %0d %0d %0d", lane_total(0), lane_total(1),
-             lane_total(2), lane_total(3));
-    balance_lanes();
-    traffic_on = 1;
-    wait_drained("workload", 20000);
-
-    // Throughput is descriptors / (last result cycle - first beat cycle - 9 + 1).
-    // The 9 cycles of dispatch and pipeline latency are taken off the span, so
-    // the figure is the issue rate from the earliest first issue to the last.
-    span       = int'(last_result_cycle) - int'(first_beat_cycle) - PORT_LATENCY + 1;
-    throughput = real'(desc_total) / real'(span);
-    $display("INFO: workload %0d descriptors, first beat in cycle %0d, last result in cycle %0d",
-             desc_total, first_beat_cycle, last_result_cycle);
-    $display("FIGURE throughput %0.4f", throughput);
-
+    workload_pass("throughput", 1);
+    wait_cycles(10);
+    workload_pass("throughput_own_split", 0);
     check_counters("workload");
     show_conflicts(bank, overlay);
   endtask
