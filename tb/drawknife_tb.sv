@@ -1670,14 +1670,19 @@ module drawknife_tb;
 
   // The workload is sent twice from the same state, first placed at send
   // time and then on the lanes of the vectors.
+  // The first pass also bounds the activity window for power.
   task automatic run_workload();
     logic [31:0] bank;
     logic [31:0] overlay;
+    realtime     pass_start;
     watchdog_cycles = 30000;
     read_case("workload", 0);
     load_image_now(case_image);
     pack_mode = PACK_FULL;
+    pass_start = $realtime;
     workload_pass("throughput", 1);
+    $display("FIGURE workload_start_ns %0.1f", pass_start);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
     wait_cycles(10);
     workload_pass("throughput_own_split", 0);
     check_counters("workload");
