@@ -30,7 +30,7 @@ STAGE        = FLOW_HOOKS=$(LAYOUT_HOOKS) /usr/bin/time -f '%e' -o $(@D)/runtime
 
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
-.PHONY: all synth floorplan place global_route cts route eco gds views equiv power_sources images figure layout_figure check signoff clean FORCE \
+.PHONY: all synth floorplan place global_route cts route eco gds views equiv power_sources images figure layout_figure routed_figure check signoff clean FORCE \
         test test-model test-vectors test-function test-flow test-floorplan test-early test-route test-equiv
 
 all: place
@@ -178,11 +178,23 @@ figure: $(BUILD)/place/drawknife.def flow/image.tcl flow/units.tcl flow/png_note
 	@test -s doc/figures/placed.png
 
 # The routed layout, signal layers over the cells.
-layout_figure: $(BUILD)/eco/drawknife.def flow/layout_image.tcl flow/png_note.tcl
+routed_figure: $(BUILD)/eco/drawknife.def flow/layout_image.tcl flow/png_note.tcl
 	@mkdir -p doc/figures
-	IMAGE_DEF=$< IMAGE_OUT=$(abspath doc/figures/layout.png) IMAGE_RESOLUTION=0.5 \
-	    $(PICTURE) flow/layout_image.tcl > $(BUILD)/eco/figure.log 2>&1
-	@test -s doc/figures/layout.png
+	IMAGE_DEF=$< IMAGE_OUT=$(abspath doc/figures/routed.png) IMAGE_RESOLUTION=0.5 \
+	    $(PICTURE) flow/layout_image.tcl > $(BUILD)/eco/routed_figure.log 2>&1
+	@test -s doc/figures/routed.png
+
+# The README's picture of the final layout: cells coloured by unit, macros
+# named by role, a key, no wiring. openroad gives every cell its unit and
+# KLayout draws.
+layout_figure: $(BUILD)/eco/drawknife.def flow/units.tcl flow/unit_table.tcl flow/unit_image.py
+	@mkdir -p doc/figures
+	IMAGE_DEF=$< IMAGE_TABLE=$(BUILD)/eco/cell_units.txt openroad -exit -no_splash -threads 4 \
+	    flow/unit_table.tcl > $(BUILD)/eco/cell_units.log 2>&1 || { tail -20 $(BUILD)/eco/cell_units.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/unit_image.py -rd table=$(BUILD)/eco/cell_units.txt \
+	    -rd out_file=doc/figures/layout.png > $(BUILD)/eco/layout_figure.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/layout_figure.log; exit 1; }
+	@grep 'unit_image.py:' $(BUILD)/eco/layout_figure.log
 
 $(BUILD)/place/placed.png: $(BUILD)/place/drawknife.def flow/image.tcl flow/units.tcl flow/png_note.tcl
 	IMAGE_DEF=$< IMAGE_OUT=$(abspath $@) $(PICTURE) flow/image.tcl > $(@D)/image.log 2>&1

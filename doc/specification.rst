@@ -301,6 +301,12 @@ Descriptor and result pins lie on the west edge (M4), state-load pins on
 the south edge (M5), and APB, clocks, resets and scan on the north edge
 (M5). Signals route on M2 to M7; M8 and M9 carry only power.
 
+.. figure:: figures/routed.png
+   :width: 483
+
+   The routed layout with its M6 and M7 signal wiring over the cells and
+   macros (drawn by ``make routed_figure``).
+
 8.4 Power grid
 --------------
 
