@@ -260,8 +260,11 @@ test-equiv: eco
 # --------------------------------------------------------------------------
 
 # The whole sign-off of the final layout, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
-	signoff run signoff/drawknife.toml -j 8
+	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-own
 
 clean:
