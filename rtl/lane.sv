@@ -818,4 +818,37 @@ module lane #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(r_valid && r_av1 && r_hit && !r_found && !r_follow) || r_read);
 
+  // ------------------------------------------------------------------------
+  // Overlay port and EV parity
+  // ------------------------------------------------------------------------
+
+  // Neither rule shows at the ports. A spare overlay enable costs only power,
+  // and the window is cleared whenever a last descriptor is in X.
+
+  // EV shares the index of a tracked X descriptor only within its candidate
+  ev_parity_in_x: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(x_tracked && ev_valid && ev_index == x_index) || ev_parity == x_parity);
+
+  // A read exactly when an AV1 hit issues whose context is neither in the
+  // window nor in R or X
+  overlay_read_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (u_overlay.chip_enable && !u_overlay.write_enable)
+      == (issue && i_av1 && i_hit
+          && !(ur_valid && ur_index == i_index && ur_parity == parity)
+          && !(wb_valid[0] && wb_index[0] == i_index && wb_parity[0] == parity)
+          && !(wb_valid[1] && wb_index[1] == i_index && wb_parity[1] == parity)
+          && !(wb_valid[2] && wb_index[2] == i_index && wb_parity[2] == parity)
+          && !(wb_valid[3] && wb_index[3] == i_index && wb_parity[3] == parity)
+          && !(ev_valid && ev_index == i_index && ev_parity == parity)
+          && !(r_valid && r_av1 && !r_overflow && r_index == i_index && r_parity == parity)
+          && !(x_valid && x_av1 && !x_overflow && x_index == i_index && x_parity == parity)));
+
+  // A live EV is written under rule 1, or else when I's descriptor is not
+  // an AV1 hit on its context
+  overlay_write_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !u_overlay.write_enable
+      || (ev_valid && ev_parity == parity
+          && ((ev_load && !(ev_index == x_index && ev_parity == x_parity))
+              || !(i_valid && i_av1 && i_hit && i_index == ev_index))));
+
 endmodule
