@@ -463,3 +463,52 @@ The RTL is frozen at commit 3d3dace, with the outline of section 8.1: die
 241.542 x 193.860 um, core 237.222 x 189.540 um. Later changes to the RTL
 need a reason from a report, a review finding or a failing test, and are
 made as an ECO on the routed database, with the RTL change as a patch.
+The assertions of section 11.1 were added to the lane after the freeze.
+They hold no logic, and the synthesized netlist with them is identical to
+the one without.
+
+11 Verification
+===============
+
+11.1 Surviving mutants
+----------------------
+
+Two mutants of the mutation check survive the testbench, because neither
+changes a port in any cycle. Each rests on a rule of section 3.3 that a
+concurrent assertion in the lane checks on every testbench run. The
+mutation check simulates the RTL without its assertions, so these
+assertions do not count as catches there. They fail a testbench run instead
+when the rule they state is broken.
+
+The surviving mutants, the reason they stay hidden and the assertion for
+each are listed below.
+
+.. table:: Surviving mutants
+
+   ======  ==============================  ====================  ==============================================  ==================
+   Mutant  Place                           Change                Reason it is not seen at the ports              Assertion
+   ======  ==============================  ====================  ==============================================  ==================
+   11      sram_64x256, line 15, pin       chip enable stuck     The overlay is also enabled in cycles with      overlay_read_rule,
+           ce_in of                        at 1                  neither a read nor an EV write. The write       overlay_write_rule
+           g_lane[2].u_lane.u_overlay                            enable is unchanged, so these are reads of
+           .u_macro                                              the I-stage index. R takes the overlay data
+                                                                 only in the cycle after a read that the
+                                                                 overlay read rule calls for, so the extra
+                                                                 data is never used.
+   101     lane, line 583, x_at_ev of      term ev_parity ==     The window valid bits are cleared whenever a    ev_parity_in_x
+           g_lane[2].u_lane                x_parity stuck at 1   last descriptor is in X, and the parity flips
+                                                                 at that descriptor, so EV holds only entries
+                                                                 of the candidate in X. When EV and X share an
+                                                                 index their parities agree, and the parity
+                                                                 term never decides.
+   ======  ==============================  ====================  ==============================================  ==================
+
+overlay_read_rule requires a read (chip enable without write enable) in
+exactly the cycles in which an AV1 hit issues whose context is neither in
+UR, WB or EV nor held by a tracked descriptor in R or X.
+overlay_write_rule allows a write only while EV holds a live entry, under
+rule 1 or when the descriptor in I is not an AV1 hit on EV's context.
+ev_parity_in_x requires that EV, when it holds the index of a tracked
+descriptor in X, also holds that descriptor's parity. The first two check
+the chip enable at the input of the overlay wrapper, which passes it
+unchanged to the macro pin.
