@@ -13,7 +13,8 @@ drawknife: design review
 The architecture plan was reviewed by reading it against the requirements,
 working concrete cases through it: ordinary operation, limits, errors, mode
 changes and the timing and area budgets. A second reading of the plan added
-three cases (R2-1 to R2-3). Every finding is listed below with its failing
+three cases (R2-1 to R2-3), and a third reading, of the implementation at
+its first signed-off layout, added six (R3-1 to R3-6). Every finding is listed below with its failing
 case, its severity, the fix now in the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their plusargs
 (``+test=NAME``); layout runs by their record in runs/.
@@ -21,7 +22,7 @@ or layout run that covers it. Testbench runs are named by their plusargs
 2 Findings
 ==========
 
-The table below lists the findings of both readings.
+The table below lists the findings of all three readings.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -175,3 +176,56 @@ The table below lists the findings of both readings.
        first, idle is checked again before load_ready rises, and the
        handshake restarts if a beat slipped in (interface 4.2).
      - run ``loads`` (ties); placed timing has no port-to-port path
+   * - R3-1
+     - In shift the constraints bounded clk to pclk by 680 ps without
+       clock latency and took hold between them as false, so the one chain
+       hop from pclk flops through the lockup latch into clk flops, the
+       path the latch exists for, was never timed with real latencies.
+     - moderate
+     - The tester drives both clocks in phase in shift (specification 7),
+       so the shift constraints give them one waveform and no path
+       exception; the resets are held released by case analysis. The
+       pclk-to-clk synchronizer inputs then missed hold by up to 145 ps
+       and are repaired in the layout.
+     - sign-off run 008, shift mode at SS and FF (hop path excerpt in
+       runs/008-head-signoff.rst)
+   * - R3-2
+     - CI's routed-layout check passed when routing.rpt lacked its counts
+       or scenes.rpt had no rows.
+     - moderate
+     - The check needs each count line once and one parsed row for every
+       mode at every corner of the flow.
+     - test-route, seen to fail on cut and empty reports
+   * - R3-3
+     - The throughput figure came from a workload rebalanced with every
+       future candidate known, which mode decision cannot do.
+     - moderate
+     - Lanes are chosen at send time from what has been sent and answered,
+       and the figure is the sustained rate while every lane has work
+       (specification 9.2); the vectors' own split is printed beside it,
+       and the whole-pass rates are given as well.
+     - run ``workload`` (FIGURE throughput and throughput_own_split)
+   * - R3-4
+     - Two surviving mutants were named nowhere: the overlay chip-enable
+       stuck at 1 and the EV parity compare in X.
+     - minor
+     - Both are named with their reasons in the specification's
+       verification section, and assertions in the lane check the
+       invariants that make them unobservable; the design is unchanged.
+     - every bench run (assertions), mutants check
+   * - R3-5
+     - The README's layout picture showed routing over the cells and cut
+       macro names.
+     - minor
+     - The picture now shows cells coloured by unit with a key and macros
+       named by role, without routing; the routed picture stays in the
+       specification's floorplan section.
+     - make layout_figure on the run-008 layout
+   * - R3-6
+     - The passing run's record gave no worst paths, so nothing said what
+       limits setup and hold.
+     - minor
+     - runs/worst_paths.py writes the five worst setup paths at SS and
+       hold paths at FF of each mode from the sign-off's reports, and the
+       records say what sets each slack.
+     - records of runs 007 and 008
