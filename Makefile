@@ -72,7 +72,7 @@ $(BUILD)/gds/inputs.stamp: $(BUILD)/eco/drawknife.def FORCE
 	$(call stamp,$< flow/gds.py)
 
 $(BUILD)/views/inputs.stamp: $(BUILD)/eco/drawknife.def FORCE
-	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl)
+	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl flow/lef_supplies.tcl)
 
 # --------------------------------------------------------------------------
 # Stages
@@ -133,9 +133,11 @@ $(BUILD)/gds/drawknife.gds: $(BUILD)/gds/inputs.stamp
 	@grep 'gds.py:' $(@D)/gds.log
 
 # Each corner's views come from a session of its own; TT gives the clock
-# slew that is held to 60 ps.
-views: $(BUILD)/views/drawknife_ff.lib
+# slew that is held to 60 ps. The routed database goes with them as it
+# stands, and the GDS stays where make gds writes it.
+views: $(BUILD)/views/drawknife_ff.lib $(BUILD)/gds/drawknife.gds
 $(BUILD)/views/drawknife_ff.lib: $(BUILD)/views/inputs.stamp
+	cp $(BUILD)/eco/drawknife.odb $(BUILD)/eco/drawknife.def $(@D)/
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(@D)/drawknife_views.sdc
 	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) VIEW_CORNER=ss \
 	    $(LAYOUT) flow/views.tcl > $(@D)/views_ss.log 2>&1 || { tail -20 $(@D)/views_ss.log; exit 1; }
@@ -144,6 +146,7 @@ $(BUILD)/views/drawknife_ff.lib: $(BUILD)/views/inputs.stamp
 	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) VIEW_CORNER=tt \
 	    $(LAYOUT) flow/views.tcl > $(@D)/views_tt.log 2>&1 || { tail -20 $(@D)/views_tt.log; exit 1; }
 	@cat $(@D)/clock_slew_*.rpt
+	@grep 'lef_supplies:' $(@D)/views_ss.log
 	@ls -l $(@D)
 
 # The final netlist against the RTL by way of the synthesized one, in the

@@ -16,7 +16,6 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 
 # With several corners loaded the fast view would take the slow clock to
 # output, which hides hold at the next level up.
-set_thread_count $threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -60,9 +59,21 @@ close $file
 # --------------------------------------------------------------------------
 
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/drawknife.lef
+    set abstract_lef $out_dir/drawknife_abstract.lef
+    write_abstract_lef -bloat_occupied_layers $abstract_lef
+    source $flow_dir/lef_supplies.tcl
     write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/drawknife.v
-    write_sdc -map_hpins $out_dir/drawknife_func.sdc
-    read_sdc -mode shift $shift_sdc
-    write_sdc -mode shift -map_hpins $out_dir/drawknife_shift.sdc
+
+    # The hand-off SDC keeps the driving cells that the models leave out.
+    # Each mode needs a timed scene before its SDC is read, or the budgets'
+    # reference register is picked from untimed clocks.
+    foreach mode {func shift} {
+        set_mode $mode
+        define_scene ${mode}_ss -mode $mode -liberty [concat $libs $macro_libs]
+    }
+    read_spef $out_dir/drawknife_$corner.spef
+    foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+        read_sdc -mode $mode $sdc
+        write_sdc -mode $mode -map_hpins $out_dir/drawknife_$mode.sdc
+    }
 }
