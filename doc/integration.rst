@@ -21,26 +21,33 @@ every side.
 ================
 
 ``make views`` writes the views below into build/views/ from the final
-layout. They are rebuilt from the repository and are not committed.
+layout, and ``make gds`` the GDS into build/gds/. They are rebuilt from the
+repository and are not committed.
 
 .. table:: Hand-off views
 
-   ======================  ===========================================================
-   File                    Contents
-   ======================  ===========================================================
-   drawknife.lef           abstract: outline, pins on their edges, obstructions on M1 to M7
-   drawknife_ss.lib        timing model at SS, 0.63 V, 100 C
-   drawknife_ff.lib        timing model at FF (hold)
-   drawknife.v             final scan-inserted netlist
-   drawknife_ss.spef,      parasitics of the final layout at each corner
+   ========================  ===========================================================
+   File                      Contents
+   ========================  ===========================================================
+   drawknife.odb,            routed database of the final layout, copied unchanged
+   drawknife.def
+   build/gds/drawknife.gds   merged GDS: the routed DEF with the cells' layouts; the
+                             fakeram macros are empty cells of their LEF size
+   drawknife.lef             abstract: outline, pins on their edges, obstructions on M1
+                             to M7, and VDD and VSS pins on every M8 and M9 strap
+   drawknife_ss.lib          timing model at SS, 0.63 V, 100 C
+   drawknife_ff.lib          timing model at FF (hold)
+   drawknife.v               final scan-inserted netlist
+   drawknife_ss.spef,        parasitics of the final layout for each corner, from the
+                             platform's one set of extraction rules
    drawknife_ff.spef
-   drawknife_func.sdc,     constraints by mode, as the block was closed
+   drawknife_func.sdc,       constraints by mode, as the block was closed
    drawknife_shift.sdc
-   ======================  ===========================================================
+   ========================  ===========================================================
 
-The GDS is build/gds/drawknife.gds (``make gds``). Each Liberty view is
-written in a session of its own, from constraints without driving cells on
-the clock ports, so that the fast view carries fast clock-to-output delays.
+Each Liberty view is written in a session of its own, from constraints
+without driving cells on the clock ports, so that the fast view carries
+fast clock-to-output delays.
 
 3 Clocks and resets
 ===================
