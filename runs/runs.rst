@@ -25,6 +25,7 @@ and fill; area is the standard-cell area in um2.
    005   78d024b   sign-off        -0.2    -0.5   +5.0    0         28     78,368  12,024  004-first-signoff.rst
    006   76768eb   sign-off        +13.3   0.0    +7.8    0         0      77,798  --      006-signoff-pass.rst
    007   3d3dace   sign-off        +14.4   0.0    +8.3    0         0      78,882  12,044  006-signoff-pass.rst
+   008   d7b25d7   sign-off        +3.2    0.0    +8.4    0         0      79,739  12,110  008-head-signoff.rst
    ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
 
 Run 002 is the placement before setup repair, and run 003 the same
@@ -32,6 +33,10 @@ placement after repair with its first global route; hold in 003 is with
 ideal clocks.
 
 Run 006's slacks are the layout tool's; its sign-off was stopped after the
-structure, rtl and gatesim failures. Run 007 is the signed-off layout, and
-runs/signoff.csv holds its figures, written by the sign-off command's
---record option.
+structure, rtl and gatesim failures. Run 007 was the first signed-off
+layout.
+
+Run 008 is the whole flow and sign-off of commit d7b25d7 from a clean
+checkout. runs/signoff.csv holds its figures, written by the sign-off
+command's --record option, and its views and their read-back are
+in 008-views.rst.
