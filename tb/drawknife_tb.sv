@@ -855,6 +855,9 @@ module drawknife_tb;
       if (window < 1) window = 1;
       last_window = window;
       rate = real'(expected.symbols) / real'(window);
+      $display("RATE lane %0d candidate %0d: %0d symbols in %0d cycles, window %0d to %0d",
+               lane, expected.candidate, expected.symbols, window,
+               int'(expected.first_cycle) + DISPATCH_DELAY, int'(shown_cycle) - PIPE_DELAY);
       if (rate < min_rate) min_rate = rate;
       rate_count++;
     end
