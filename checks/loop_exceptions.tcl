@@ -10,14 +10,24 @@ source [file join [file dirname [file normalize [info script]]] loop_setup.tcl]
 # --------------------------------------------------------------------------
 
 puts "Exceptions and case analysis in the constraints"
+set counts {}
 foreach path [lsort -unique [concat [glob $project_dir/constraints/*.sdc] [list $func_sdc]]] {
+    set listed_paths 0
+    set listed_others 0
     foreach item [sdc_commands $path] {
         lassign $item line text
-        if {[command_name $text] in [concat $path_commands $other_commands]} {
+        set name [command_name $text]
+        if {$name in [concat $path_commands $other_commands]} {
             puts [format "  %-22s %s" [file tail $path]:$line [regsub -all {\s*\\\n\s*} $text " "]]
         }
+        if {$name in $path_commands}  { incr listed_paths }
+        if {$name in $other_commands} { incr listed_others }
     }
+    lappend counts [format "  %-22s %3d path exceptions, %3d case analysis and disable commands%s" \
+        [file tail $path] $listed_paths $listed_others [expr {$path eq $func_sdc ? ", matched against the loop" : ""}]]
 }
+puts ""
+puts [join $counts \n]
 puts ""
 
 # --------------------------------------------------------------------------

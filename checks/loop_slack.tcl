@@ -15,7 +15,22 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 read_sdc $exceptions_sdc
 
-puts [format "%-5s %9s %8s %9s %6s %8s %12s  %s" lane endpoints slack required edge latency uncertainty "worst path"]
+# Cells on a path between its two registers, buffers and inverters
+# included, counted back from the capture pin to the launching register.
+proc path_cells {start end} {
+    set path_end [lindex [find_timing_paths -path_delay max -from $start -to $end] 0]
+    if {$path_end eq ""} { return -1 }
+    set first [get_full_name [$start instance]]
+    set cells {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+        set cell [get_full_name [$pin instance]]
+        if {$cell eq $first} { return [llength $cells] }
+        if {$cell ni $cells} { lappend cells $cell }
+    }
+    return -1
+}
+
+puts [format "%-5s %9s %8s %9s %6s %8s %12s %6s  %s" lane endpoints slack required edge latency uncertainty cells "worst path"]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set with [loop_paths $lane]
     if {![dict size $with]} {
@@ -52,8 +67,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         fail "lane $lane: the update loop misses setup by [ps [expr {-$slack}]] ps"
     }
     set uncertainty [expr {$capture + $latency + $crpr - $setup - $required}]
-    puts [format "%-5d %9d %8s %9s %6s %8s %12s  %s -> %s" $lane [dict size $with] [ps $slack] [ps $required] \
-        [ps $capture] [ps $latency] [ps $uncertainty] [get_full_name $start] [get_full_name $end]]
+    set cells [path_cells $start $end]
+    if {$cells < 0} {
+        fail "lane $lane: the cells of the worst path from [get_full_name $start] could not be counted"
+    }
+    puts [format "%-5d %9d %8s %9s %6s %8s %12s %6d  %s -> %s" $lane [dict size $with] [ps $slack] [ps $required] \
+        [ps $capture] [ps $latency] [ps $uncertainty] $cells [get_full_name $start] [get_full_name $end]]
     report_checks -path_delay max -from $start -to $end -format full_clock_expanded -digits 1 \
         > $out_dir/lane$lane.rpt
 }
