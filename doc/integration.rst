@@ -10,12 +10,18 @@ drawknife: integration notes
 1 Block
 =======
 
-drawknife is delivered as one hardened block for each encoder core, placed
-beside that core's mode-decision block. The descriptor and result ports face
-mode decision on the west edge, the state-load port faces the entropy coder
-on the south edge, and APB, clocks, resets and scan enter on the north edge.
-The outline is 241.542 x 193.860 um (die), with the core inset by 2.16 um on
-every side.
+drawknife is the rate estimator of one encoder core. It is delivered as one
+flat hardened block and placed beside the core's mode-decision block. The
+descriptor and result ports face mode decision on the west edge, the
+state-load port faces the entropy coder on the south edge, and APB, clocks,
+resets and scan enter on the north edge. The die is 241.542 x 193.860 um
+(46,825 um2), with the core inset by 2.16 um on every side. The block holds
+16 fakeram memories (twelve 64x256 and four 64x28) and was closed at SS
+(0.63 V, 100 C) with a 680 ps clock.
+
+Every figure below names the run that gave it. Run 007 is the signed-off
+layout of commit 3d3dace. Run 008 is the layout of commit d7b25d7, built
+from the same frozen RTL.
 
 2 Hand-off views
 ================
@@ -45,49 +51,268 @@ the clock ports, so that the fast view carries fast clock-to-output delays.
 3 Clocks and resets
 ===================
 
-clk (680 ps) and pclk (5 ns) are asynchronous to each other and need no
-phase relation at the SoC level. Both are balanced inside the block; the
-insertion delay of clk is about 264 ps at SS and 162 ps at FF (mean over its
-sinks), and of pclk about 61 ps and 36 ps. The port budgets count
-from the mean clock arrival at the block's registers, so the SoC clock tree
-should deliver clk to the block's pin early by that insertion delay when it
-balances the block against mode decision.
+3.1 Clocks
+----------
 
-rst_n and presetn are asynchronous inputs, each synchronized inside the
-block. rst_n must stay low for at least 16 clk cycles. In shift mode both
-clocks run at 100 MHz and scan_en is high.
+clk (680 ps) is the core clock and pclk (5 ns) the APB clock. They are
+asynchronous to each other and need no phase relation in functional mode,
+because register access crosses between them by a handshake inside the
+block. Both trees are built and balanced inside the block. The port budgets
+of section 5 count from the mean clock arrival at the block's registers, so
+the chip's clock tree should deliver each clock to the block's pin earlier
+by the mean insertion delay when it balances the block against its
+neighbours.
 
-4 Power
-=======
+The insertion delays of run 008, from each clock pin to the clock pins of
+its sinks, are listed below.
 
-The block's grid runs from M1 rails through straps on M5 to M7 to a mesh on
-M8 and M9, and the SoC feeds it from above on M9. For the static IR
-analysis each rail is fed at points on its own M9 straps, 50 um apart along
-each strap, on the strap nearest each 50 um column, which stands for the
-bump array; the points are listed in the sign-off configuration. The
-macros are counted at 1.6 mW for each 64x256 and 0.3 mW for each 64x28.
+.. table:: Clock insertion delay, run 008
 
-The 3% IR-drop limit of each rail is the block's whole share when the
-block is fed straight from bumps. Where the SoC adds its own grid between
-the bumps and the block, the drops add, so the SoC grid and the block
-must split the 3% between them.
+   =====  =====  ======  =========  ==========  =========
+   Clock  Sinks  Corner  Min (ps)   Mean (ps)   Max (ps)
+   =====  =====  ======  =========  ==========  =========
+   clk    14591  SS      248.9      266.8       299.2
+   clk    14591  FF      151.1      162.4       182.4
+   pclk   118    SS      60.9       61.4        61.7
+   pclk   118    FF      35.8       36.1        36.4
+   =====  =====  ======  =========  ==========  =========
+
+3.2 Resets
+----------
+
+rst_n resets the core (clk) and presetn the APB side (pclk). Each passes a
+two-flop synchronizer of its own and then acts synchronously, because no
+flop in the block has an asynchronous reset. Its clock must therefore run
+while the reset is low. Either reset may be asserted asynchronously, and
+its effect starts and ends two cycles of its clock after the pin changes.
+
+What each reset does when it is asserted alone is listed below.
+
+.. table:: Effect of each reset alone
+
+   =======  ===========================================================================
+   Reset    Effect
+   =======  ===========================================================================
+   rst_n    Flushes the dispatch register, the FIFOs, the lanes, the output buffer and
+            any load in progress, and marks the banks unloaded. Counters, ERRORS and
+            CONTROL return to their reset values and sequence numbers restart at 0.
+            desc_ready, load_ready and res_valid are low. The APB side keeps running
+            and answers an access to a core register with pslverr until it has cleared
+            the core-reset flag.
+   presetn  Resets the APB side and abandons any register access in progress. pready
+            and pslverr are low. Core traffic goes on, and a write that the core has
+            already taken is completed.
+   =======  ===========================================================================
+
+The block is started as follows.
+
+1. Start clk and pclk.
+2. Pull rst_n and presetn low. rst_n must stay low for at least 16 clk
+   cycles. The interface specification sets no minimum for presetn. Two pclk
+   cycles make sure that its synchronizer samples it low at least once.
+3. Release both resets, in either order.
+4. Send a state load of 576 beats. desc_ready stays low until the first
+   complete load has ended, and descriptors are taken from then on.
+5. An APB access to a core register that is pending during a core reset, or
+   starts just after it, can end with pslverr and should be retried
+   (interface specification, section 6.2).
+
+4 Pins
+======
+
+All 697 signal pins lie on the west, north and south edges. Each pin is a
+0.024 x 0.084 um shape at the die edge, on M4 on the west edge and on M5 on
+the north and south edges, with its centres at least 0.096 um apart.
+Positions are the pin centres in um from the die's south-west corner, along
+the edge (y on the west edge, x on the others). Bits that the block does not
+read are placed apart from those it reads.
+
+The pins of run 008's routed layout are listed below by edge, in order along
+each edge.
+
+.. table:: Pins by edge, run 008
+
+   =====  =====  ==============================================  =====  =================
+   Edge   Layer  Pins                                            Count  Position (um)
+   =====  =====  ==============================================  =====  =================
+   west   M4     desc_data, unread bits (28:16, 11:10 of each    49     49.740 - 54.348
+                 slot), first part
+   west   M4     desc_data, unread bits, second part             71     103.596 - 110.316
+   west   M4     res_data[63:0]                                  64     122.988 - 129.612
+   west   M4     res_valid, res_ready (among res_data)           2      123.564 - 123.660
+   west   M4     desc_valid, desc_ready                          2      129.708 - 129.804
+   west   M4     desc_lane_ready[3:0]                            4      129.900 - 130.188
+   west   M4     desc_data, read bits (31:29, 15:12, 9:0 of      136    130.284 - 143.244
+                 each slot)
+   north  M5     scan_in[11:0]                                   12     37.548 - 38.604
+   north  M5     pwdata[31:26] and [9:5] (unread)                11     38.700 - 39.660
+   north  M5     clk                                             1      112.428
+   north  M5     scan_out[11:0]                                  12     120.588 - 127.980
+   north  M5     rst_n (among scan_out)                          1      126.828
+   north  M5     scan_en                                         1      137.388
+   north  M5     presetn                                         1      142.188
+   north  M5     pready, pslverr, psel, penable                  4      143.724 - 144.012
+   north  M5     pwdata[4:0], paddr[11:2], pwrite (interleaved)  16     144.492 - 146.892
+   north  M5     prdata[31:0]                                    32     148.908 - 165.420
+   north  M5     pclk (among prdata)                             1      153.516
+   north  M5     pwdata[25:10] (unread)                          16     202.476 - 203.916
+   north  M5     paddr[1:0] (ignored)                            2      204.012 - 204.108
+   south  M5     load_data[255:0]                                256    104.076 - 128.556
+   south  M5     load_valid                                      1      150.444
+   south  M5     load_ready                                      1      152.652
+   south  M5     load_last                                       1      154.860
+   =====  =====  ==============================================  =====  =================
+
+The supply pins VDD and VSS are the block's M9 straps (section 7.2).
 
 5 Timing at the boundary
 ========================
 
-The budgets below are the external delays at each port, counted from the
-mean clock arrival, that the block was closed against. The design is one
-flat level, so the sign-off's timing is flat timing of the whole block; no
-inner boundary is timed by a model.
+The block was closed against the external delays below, counted from the
+mean clock arrival at its registers, with a minimum delay of 0 at every
+port. The chip must keep each path outside the block within its budget.
 
 .. table:: Port budgets
 
-   ==================  ===========  ============  ==================
-   Ports               Clock        Outside       Driver and load
-   ==================  ===========  ============  ==================
-   desc_*              clk          300 ps        BUFx2, 5 fF
-   res_*               clk          270 ps        BUFx2, 5 fF
-   load_*              clk          370 ps        BUFx2, 10 fF
-   APB                 pclk         2.5 ns        BUFx2, 10 fF
-   scan_* (shift)      clk          2.0 ns        BUFx2, 10 fF
-   ==================  ===========  ============  ==================
+   =========================  =====  ==========  ======  ===========  =====
+   Ports                      Mode   Clock       Budget  Driver       Load
+   =========================  =====  ==========  ======  ===========  =====
+   desc_*                     both   clk         300 ps  BUFx2        5 fF
+   res_*                      both   clk         270 ps  BUFx2        5 fF
+   load_*                     both   clk         370 ps  BUFx2        10 fF
+   APB                        both   pclk        2.5 ns  BUFx2        10 fF
+   scan_in[0]                 shift  pclk        2.0 ns  BUFx2        --
+   scan_in[11:1], scan_out    shift  clk         2.0 ns  BUFx2        10 fF
+   clk, pclk, rst_n, presetn  both   --          --      BUFx4        --
+   =========================  =====  ==========  ======  ===========  =====
+
+rst_n and presetn enter only their synchronizers, and the wire from each
+pin to its synchronizer is bounded to one clk period.
+
+6 Scan
+======
+
+6.1 Chains
+----------
+
+The block has 12 scan chains, from scan_in[k] to scan_out[k], stitched by
+location after placement. Each flop passes its inverted output (QN) to the
+next flop's scan input, so a chain with an odd number of flops delivers its
+bits inverted. scan_out is gated by scan_en and reads 0 in functional mode.
+
+The chains of run 008, with their lengths from the placement stage's scan
+report and their polarity from the project's own scan shift check on the
+final netlist, are listed below.
+
+.. table:: Scan chains, run 008
+
+   ======  =====  =============  =========
+   Chains  Flops  Clocks         Polarity
+   ======  =====  =============  =========
+   0       1226   pclk then clk  true
+   1 - 8   1226   clk            true
+   9 - 11  1225   clk            inverting
+   ======  =====  =============  =========
+
+The 14,709 flops include every register of the block. Chain 0 starts on the
+APB registers and passes from the last pclk flop to the first clk flop
+through a lockup latch (scan_lockup_0), which is open while pclk is low. The
+latch adds no bit to the chain.
+
+6.2 Shift protocol
+------------------
+
+In shift the tester drives clk and pclk from one 100 MHz source with one
+waveform (rising at 0 and falling at 5 ns), so both rise on the same edge.
+It holds scan_en high, which selects every scan input and opens every clock
+gate, and it holds rst_n and presetn high. The shift constraints time the
+two clocks as one synchronous pair, with the real latencies of both trees.
+The lockup latch gives the hop from chain 0's pclk flops to its clk flops
+half a period for setup and half a period of hold margin.
+
+Only shift is a timed test mode. A capture pulse with scan_en low is timed
+by the functional constraints alone, which check no hold between clk and
+pclk flops, so paths between the two domains are not checked for hold when
+the tester pulses both clocks in phase.
+
+7 Power and supply
+==================
+
+7.1 Power
+---------
+
+On the workload (the sustained mix of HEVC and AV1 candidates of the
+testbench, clk at 680 ps, over the workload's first pass) the block draws
+109.83 mW at the typical corner (0.7 V, 25 C), in run 007's sign-off. That
+is 2.44 W/mm2 over the core. 20.4 mW of it is the stated power of the
+memories (section 9), not a measured one.
+
+7.2 Supply grid and connection
+------------------------------
+
+VDD and VSS are pins on M9, in 44 VDD and 43 VSS straps 1.5 um wide, which
+run north to south over the core from y = 2.151 to 191.709 um. The straps
+alternate every 2.7 um. VDD straps are centred at x = 6.16 + 5.4k um
+(k = 0 to 43) and VSS straps at x = 8.86 + 5.4k um (k = 0 to 42). Below
+them the block has its own M8 mesh, straps on M7, M6 and M5, rails on M2
+and M1, and a grid on M4 and M5 around each memory (specification,
+section 8.4).
+
+The chip's supply must reach the block from above, onto these M9 straps.
+The block's IR analysis fed each rail at 20 points on its own straps, in an
+array about 50 um apart in x and 50 um apart in y (y = 27.151, 77.151,
+127.151 and 177.151 um), which stands for the bump array. The points are
+listed in the sign-off configuration. The chip must feed each rail at least
+as densely, because a feed at fewer points or at the ends of the straps
+adds drop that the block's analysis does not contain.
+
+7.3 IR-drop share
+-----------------
+
+The specification limits the static drop on each rail to 3% of the supply,
+21 mV at 0.7 V, from the supply to any cell. With the feed points of 7.2,
+the block's own grid drops 2.42% (17.0 mV) at the workload's power, in the
+power and IR runs made again on run 007's layout with the final feed
+points. The block thus takes 2.42 of the 3 points, and the chip's grid from
+the bumps to the feed points on the block's M9 straps may drop at most
+0.58% (4.0 mV) for the block to stay within the limit.
+
+8 Keep-outs
+===========
+
+The block's signals use M1 to M7 (M1 for cell pins and pin access, M2 to M7
+routed). Its supply grid has rails on M1 and M2, straps and mesh on M5 to
+M9, via stacks through M3 and M4, and a grid on M4 and M5 around each
+memory. Every layer from M1 to M9 is thus occupied over the whole outline. The chip must route no
+signal over the block on any layer, and on M9 it may only connect its
+supply to the block's straps. Chip wires reach the signal pins from outside
+the outline, on the pin's layer. The abstract view of section 2 carries the
+block's obstructions.
+
+9 Figures on typical memory views
+=================================
+
+The fakeram memories have one typical Liberty view, which serves every
+corner, and their power is stated, not measured. The figures below rest on
+these views and must be checked again with the real memories' views at
+each corner.
+
+- Power. Each 64x256 memory is counted at 1.6 mW and each 64x28 at 0.3 mW,
+  20.4 mW of the 109.83 mW of section 7.1.
+- IR drop. The memories' currents in the analysis of section 7.3 follow
+  from that power.
+- Timing through the memories. Clock-to-output, setup and hold at every
+  memory pin come from the typical view, with a 10% derate each way at SS
+  and FF. The bank reads set the worst setup slack of run 007 (+14.4 ps),
+  with 240 ps of clock-to-output at SS.
+
+10 Physical verification
+========================
+
+In run 007 the sign-off's drc check passed (3 of 3 items, no marker) and
+its lvs check passed, within a whole sign-off that passed (the run record
+of runs 006 and 007). The fakeram memories have no layout in the kit and
+are empty cells in the block's GDS, so neither check saw inside them. DRC
+and LVS must be run again at the chip level with the real memories merged.
+Run 008's drc and lvs results had not been reported when these notes were
+written.

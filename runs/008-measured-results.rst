@@ -26,7 +26,7 @@ without and then with the exceptions of the functional constraints. It
 also traces the loop's cone and checks that no path exception, case
 analysis or disabled arc of those constraints reaches it. The listing
 below covers the constraints of both modes. The shift constraints hold no
-path exception; their case analysis puts scan_en at 1, which is the shift
+path exception. Their case analysis puts scan_en at 1, which is the shift
 mode itself, in which the loop is not a functional path.
 
 ::
