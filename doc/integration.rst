@@ -283,11 +283,11 @@ the bumps to the feed points on the block's M9 straps may drop at most
 The block's signals use M1 to M7 (M1 for cell pins and pin access, M2 to M7
 routed). Its supply grid has rails on M1 and M2, straps and mesh on M5 to
 M9, via stacks through M3 and M4, and a grid on M4 and M5 around each
-memory. Every layer from M1 to M9 is thus occupied over the whole outline. The chip must route no
-signal over the block on any layer, and on M9 it may only connect its
-supply to the block's straps. Chip wires reach the signal pins from outside
-the outline, on the pin's layer. The abstract view of section 2 carries the
-block's obstructions.
+memory. Every layer from M1 to M9 is thus occupied over the whole
+outline. The chip must route no signal over the block on any layer, and on
+M9 it may only connect its supply to the block's straps. Chip wires reach
+the signal pins from outside the outline, on the pin's layer. The abstract
+view of section 2 carries the block's obstructions.
 
 9 Figures on typical memory views
 =================================
