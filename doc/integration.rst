@@ -309,10 +309,17 @@ each corner.
 10 Physical verification
 ========================
 
-In run 007 the sign-off's drc check passed (3 of 3 items, no marker) and
-its lvs check passed, within a whole sign-off that passed (the run record
-of runs 006 and 007). The fakeram memories have no layout in the kit and
-are empty cells in the block's GDS, so neither check saw inside them. DRC
-and LVS must be run again at the chip level with the real memories merged.
-Run 008's drc and lvs results had not been reported when these notes were
-written.
+In run 008 the sign-off's lvs check passed (7 of 7 items) and its drc check
+passed (3 of 3 items). Run 007 had passed both, within a whole sign-off
+that passed (the run record of runs 006 and 007). The sign-off's notes of
+run 008 set the limits of these checks, as below.
+
+- The kit has no LVS deck. The GDS's metal and vias were traced to the
+  cells' pins, and no device was extracted.
+- The DRC deck ran on 100 of the die's 500 windows. 209,992 markers in 14
+  rules that stock blocks also break were not judged.
+- The fakeram memories have no layout in the kit. They are empty cells in
+  the block's GDS, and both checks took them as their LEF pins.
+
+DRC and LVS must therefore be run again at the chip level, over the whole
+die and with the real memories merged.
