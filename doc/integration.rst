@@ -19,9 +19,10 @@ resets and scan enter on the north edge. The die is 241.542 x 193.860 um
 16 fakeram memories (twelve 64x256 and four 64x28) and was closed at SS
 (0.63 V, 100 C) with a 680 ps clock.
 
-Every figure below names the run that gave it. Run 007 is the signed-off
-layout of commit 3d3dace. Run 008 is the layout of commit d7b25d7, built
-from the same frozen RTL.
+Every figure below names the run that gave it. Run 008 is the layout of
+commit d7b25d7, and its whole sign-off passed. Run 007, the layout of
+commit 3d3dace, was the first to pass. Both were built from the same frozen
+RTL.
 
 2 Hand-off views
 ================
@@ -243,9 +244,11 @@ the tester pulses both clocks in phase.
 
 On the workload (the sustained mix of HEVC and AV1 candidates of the
 testbench, clk at 680 ps, over the workload's first pass) the block draws
-109.83 mW at the typical corner (0.7 V, 25 C), in run 007's sign-off. That
-is 2.44 W/mm2 over the core. 20.4 mW of it is the stated power of the
-memories (section 9), not a measured one.
+113.7 mW at the typical corner (0.7 V, 25 C), in run 008's sign-off. That
+is 2.53 W/mm2 over the core. The memories account for 86.0 mW of it, which
+rests on their views (section 9). The activity comes from a simulation
+without cell delays, so glitch power is left out. Run 007's sign-off had
+given 109.83 mW.
 
 7.2 Supply grid and connection
 ------------------------------
@@ -271,11 +274,13 @@ adds drop that the block's analysis does not contain.
 
 The specification limits the static drop on each rail to 3% of the supply,
 21 mV at 0.7 V, from the supply to any cell. With the feed points of 7.2,
-the block's own grid drops 2.42% (17.0 mV) at the workload's power, in the
-power and IR runs made again on run 007's layout with the final feed
-points. The block thus takes 2.42 of the 3 points, and the chip's grid from
-the bumps to the feed points on the block's M9 straps may drop at most
-0.58% (4.0 mV) for the block to stay within the limit.
+the block's own grid drops at most 2.43% (17.0 mV, VSS) and 2.42%
+(16.9 mV, VDD) at the workload's power, in run 008's sign-off. The worst
+drop lies at the HEVC memories near the east edge (x = 232 um, y = 100 um).
+The block thus takes 2.43 of the 3 points, and the chip's grid from the
+bumps to the feed points on the block's M9 straps may drop at most 0.57%
+(4.0 mV) for the block to stay within the limit. Run 007, with the same
+feed points, had given 2.42% (17.0 mV).
 
 8 Keep-outs
 ===========
@@ -297,22 +302,26 @@ corner, and their power is stated, not measured. The figures below rest on
 these views and must be checked again with the real memories' views at
 each corner.
 
-- Power. Each 64x256 memory is counted at 1.6 mW and each 64x28 at 0.3 mW,
-  20.4 mW of the 109.83 mW of section 7.1.
+- Power. The memories take 86.0 mW of the 113.7 mW of section 7.1 in run
+  008. Of that, 65.6 mW comes from the typical views' own power tables, and
+  20.4 mW is stated per memory (1.6 mW for each 64x256 and 0.3 mW for each
+  64x28).
 - IR drop. The memories' currents in the analysis of section 7.3 follow
   from that power.
 - Timing through the memories. Clock-to-output, setup and hold at every
   memory pin come from the typical view, with a 10% derate each way at SS
-  and FF. The bank reads set the worst setup slack of run 007 (+14.4 ps),
-  with 240 ps of clock-to-output at SS.
+  and FF. A bank read sets the worst setup slack of run 008's sign-off
+  (+3.2 ps at SS, from an AV1 bank into lane 0). In run 007 the bank reads
+  had set it at +14.4 ps, with 240 ps of clock-to-output at SS.
 
 10 Physical verification
 ========================
 
 In run 008 the sign-off's lvs check passed (7 of 7 items) and its drc check
-passed (3 of 3 items). Run 007 had passed both, within a whole sign-off
-that passed (the run record of runs 006 and 007). The sign-off's notes of
-run 008 set the limits of these checks, as below.
+passed (3 of 3 items, no judged marker), within a whole sign-off that
+passed. Run 007 had passed both as well (the run record of runs 006 and
+007). The sign-off's notes of run 008 set the limits of these checks, as
+below.
 
 - The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
