@@ -123,6 +123,12 @@ The burst of each lane is listed below with its cycle counts.
 All 12 bench runs passed (16 of 16 items), with throughput 3.9838,
 result latency 9 and rotation rate 1.
 
+The sign-off of run 008 also ran the burst test on the final netlist in its
+gatesim check, with cells taken from Liberty without delay, from three
+random starts and from all ones. Each of the four runs printed
+``FIGURE burst_rate 1.0000`` and passed. Those runs used the testbench of
+commit d7b25d7, which does not print the cycles of each candidate.
+
 3 Not run
 =========
 
@@ -130,9 +136,8 @@ result latency 9 and rotation rate 1.
   and the loop at other corners were not timed by it.
 - The shift constraints were listed, not matched against the loop cone,
   because they hold no path exception.
-- The burst rate comes from the RTL in Verilator. The same run on the final
-  netlist belongs to the sign-off's gatesim check, whose result for run
-  008 is not part of this record.
+- The burst cycles by lane come from the RTL. On the final netlist only
+  the lowest rate was read, and no run had cell or wire delays.
 - The loop check was seen to fail on a copy of the functional constraints
   with a two-cycle multicycle path on lane 1's update registers, on the
   clock-tree database of this flow, not on the routed one.
