@@ -8,7 +8,8 @@ Run 008: update loop and burst rate, as measured
 ==================================================
 
 Run 008 is the whole flow of commit d7b25d7, from synthesis to the ECO
-stage, the GDS and the views. Two results were measured on that commit.
+stage, the GDS and the views, and its whole sign-off passed. Two results
+were measured on that commit.
 In the routed layout of run 008 the AV1 update loop closes with positive
 setup slack at SS, and no exception reaches it. In the testbench a burst of
 one context runs at one symbol per cycle on every lane.
@@ -19,10 +20,10 @@ one context runs at one symbol per cycle on every lane.
 The loop check (``make check-loop``) was run on the ECO-stage database of
 run 008, copied unchanged with the synthesis and placement results into a
 build folder of its own (``make -n check-loop`` showed that nothing would
-be rebuilt). It extracts the
-parasitics of the routed wires, propagates the clock trees and times every
-path from a lane's update registers back to their own inputs at SS, first
-without and then with the exceptions of the functional constraints. It
+be rebuilt). It extracts the parasitics of the routed wires, propagates the
+clock trees and times every path from a lane's update registers back to
+their own inputs at SS, first without and then with the exceptions of the
+functional constraints. It
 also traces the loop's cone and checks that no path exception, case
 analysis or disabled arc of those constraints reaches it. The listing
 below covers the constraints of both modes. The shift constraints hold no
