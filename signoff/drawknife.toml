@@ -202,3 +202,38 @@ sources.VSS = [
     ["M9", 224.860, 127.151],
     ["M9", 224.860, 177.151]
 ]
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+
+# The reset fault needs no rebuild: the reset check simulates the RTL
+# itself, and its netlist parts read the unchanged build.
+
+[[fault]]
+patch   = "tests/cases/faults/ev_forward.patch"
+fails   = "bench:run/test=reuse"
+
+[[fault]]
+patch   = "tests/cases/faults/ev_parity.patch"
+fails   = "bench:run/test=reuse"
+
+[[fault]]
+patch   = "tests/cases/faults/load_in_candidate.patch"
+fails   = "bench:run/test=loads"
+
+[[fault]]
+patch   = "tests/cases/faults/loop_multicycle.patch"
+command = "make check-loop"
+says    = "a path exception matches a loop path"
+
+[[fault]]
+name    = "lockup_open"
+build   = "make --no-print-directory --eval 'lockup_open: ; $(LAYOUT) tests/cases/faults/lockup_open.tcl' lockup_open"
+command = "make check-scan"
+says    = "chain 0: cycle"
+
+[[fault]]
+patch   = "tests/cases/faults/valid_reset.patch"
+command = "make check-reset"
+says    = "samples of control outputs unknown"
