@@ -512,3 +512,45 @@ ev_parity_in_x requires that EV, when it holds the index of a tracked
 descriptor in X, also holds that descriptor's parity. The first two check
 the chip enable at the input of the overlay wrapper, which passes it
 unchanged to the macro pin.
+
+11.2 Planted faults
+-------------------
+
+Six faults are planted, one at a time, in a copy of the project by the
+sign-off's faults check, and each must turn a passing run or check into a
+failing one. Each is a patch or script in tests/cases/faults/ whose first
+lines say that it is a deliberate test bug.
+
+The planted faults and the run or check that catches each are listed below.
+
+.. table:: Planted faults
+
+   ==================  ================================================  ===========================
+   Fault               Change                                            Caught by
+   ==================  ================================================  ===========================
+   ev_forward          R no longer finds a context that waits in EV      testbench run ``reuse``
+                       (design review DR-1)
+   ev_parity           the parity compare leaves the EV liveness test,   testbench run ``reuse``
+                       so a finished candidate's entry is written
+                       (DR-4)
+   load_in_candidate   an open candidate no longer keeps its lane busy,  testbench run ``loads``
+                       so a load is taken in a gap (R2-1)
+   loop_multicycle     a two-cycle setup path on the update registers    make check-loop
+                       in the functional constraints
+   lockup_open         the D pin of the lockup latch is disconnected     make check-scan
+                       in the final database
+   valid_reset         the I-stage valid bit loses its reset (DR-6)      make check-reset
+   ==================  ================================================  ===========================
+
+Three limits of these catches were found while planting them. ev_parity is
+caught only by the assertion overlay_write_rule, because the stale overlay
+writes are never read back and no port changes. The parity compares in the
+R-stage window match, the I-stage window checks and the R follow test were
+dropped in copies one at a time, and every testbench run still passed.
+Reading the pipeline, the window is cleared in the cycle in which the last
+descriptor is in X, before the next candidate's first hit reaches R, so
+these compares appear never to decide; this is an argument, not a proof,
+and the DR-4 fix rests on the window and tag clears. valid_reset exercises
+only the RTL part of the reset check, because its copy is not synthesized
+or laid out again, so no planted fault shows that the netlist parts of that
+check would catch a reset lost in synthesis or layout.
