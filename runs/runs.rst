@@ -26,6 +26,7 @@ and fill; area is the standard-cell area in um2.
    006   76768eb   sign-off        +13.3   0.0    +7.8    0         0      77,798  --      006-signoff-pass.rst
    007   3d3dace   sign-off        +14.4   0.0    +8.3    0         0      78,882  12,044  006-signoff-pass.rst
    008   d7b25d7   sign-off        +3.2    0.0    +8.4    0         0      79,739  12,110  008-head-signoff.rst
+   009   5638d9c   release         +3.2    0.0    +8.4    0         0      79,739  12,110  009-release.rst
    ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
 
 Run 002 is the placement before setup repair, and run 003 the same
@@ -40,3 +41,7 @@ Run 008 is the whole flow and sign-off of commit d7b25d7 from a clean
 checkout. runs/signoff.csv holds its figures, written by the sign-off
 command's --record option, and its views and their read-back are
 in 008-views.rst.
+
+Run 009 is release 1.0: the whole flow and sign-off of commit 5638d9c from
+a clean checkout, with the release bars and the planted faults. It rebuilt
+run 008's layout unchanged and compared its figures with runs/signoff.csv.
