@@ -22,7 +22,9 @@ resets and scan enter on the north edge. The die is 241.542 x 193.860 um
 Every figure below names the run that gave it. Run 008 is the layout of
 commit d7b25d7, and its whole sign-off passed. Run 007, the layout of
 commit 3d3dace, was the first to pass. Both were built from the same frozen
-RTL.
+RTL. Run 009, release 1.0 at commit 5638d9c, rebuilt run 008's
+layout unchanged (the same DEF and database) and passed the sign-off with
+the release bars, so run 008's figures hold for the released layout.
 
 2 Hand-off views
 ================
