@@ -125,8 +125,10 @@ reference registers that the SS session picked.
 Abstract against GDS
 ====================
 
-flow/compare_abstract.py read the LEF with KLayout's LEF reader and the
-GDS's top cell with KLayout, and compared them:
+The LEF was read with KLayout's LEF reader and the GDS's top cell with
+KLayout, in a Python session of its own, and the two were compared. The
+views have no checker of their own, so the script of that session is not
+kept in the repository; its listing was:
 
 ::
 
@@ -146,8 +148,8 @@ The DEF and the GDS have supply pins on M9 only, so the LEF's M8 pins were
 compared with the GDS's drawn M8 shapes of the same net. The GDS's top cell
 has no M8 or M9 shape of any other net, and the DEF's signal routing uses
 neither layer, so the mesh layers need no obstruction. On the abstract as
-write_abstract_lef gave it, the same script counted 3 differences (no M8
-supply pins, and obstructions on M8, M9 and the implant layers).
+write_abstract_lef gave it, the same comparison counted 3 differences (no
+M8 supply pins, and obstructions on M8, M9 and the implant layers).
 
 Not checked
 ===========
@@ -157,4 +159,4 @@ since the models are func views, in which the scan ports have no arcs. The
 netlist was read for its ports only, neither simulated nor compared with the
 DEF. The GDS was compared at its top cell only: cell contents, DRC and LVS
 are the sign-off's. The abstract carries no antenna values, and the kit has
-no antenna rules. Run 008 is not yet in the run table.
+no antenna rules.
