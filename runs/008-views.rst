@@ -142,7 +142,7 @@ kept in the repository; its listing was:
    supply VSS M8   LEF 34   GDS 34 drawn straps   same 34
    supply VSS M9   LEF 43   GDS 43 pin shapes   same 43
    obstructions in the LEF on M1, M2, M3, M4, M5, M6, M7
-   compare_abstract.py: 0 differences
+   0 differences
 
 The DEF and the GDS have supply pins on M9 only, so the LEF's M8 pins were
 compared with the GDS's drawn M8 shapes of the same net. The GDS's top cell
