@@ -30,6 +30,8 @@ STAGE        = FLOW_HOOKS=$(LAYOUT_HOOKS) /usr/bin/time -f '%e' -o $(@D)/runtime
 
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
+include eco/count/count.mk
+
 .PHONY: all synth floorplan place global_route cts route eco gds views equiv power_sources images figure layout_figure routed_figure check signoff clean FORCE \
         test test-model test-vectors test-function test-flow test-floorplan test-early test-route test-equiv
 

@@ -129,8 +129,16 @@ Each candidate gives one result word.
    43       overflow    the candidate touched more than 64 contexts
    44       saturated   the cost reached 2^32 - 1 and was held there
    45       range       an AV1 symbol value was not below its alphabet size
-   63:46    --          0
+   61:46    count       non-empty descriptors of the candidate, the last one included, saturating at 65,535
+   63:62    --          0
    =======  ==========  ======================================================
+
+The count field is given as of release 1.1; release 1.0 returns 0 in bits
+61:46. Every HEVC context bin, bypass bin and AV1 symbol of the candidate
+counts once, whether or not it sets the overflow, saturated or range flag,
+and empty slots never count. A candidate of more than 65,535 descriptors
+returns 65,535. A core reset discards a candidate in progress, so the next
+candidate counts from zero.
 
 3.2 Order and latency
 ---------------------
@@ -306,7 +314,7 @@ read-only registers are ignored without error.
    =======  ==================  ====  ==============================================
    Offset   Name                Type  Contents
    =======  ==================  ====  ==============================================
-   0x000    ID                  RO    0x444B0001 + 0x100 LANES (0x444B0401)
+   0x000    ID                  RO    0x444B0002 + 0x100 LANES (0x444B0402) as of release 1.1; 0x444B0401 in release 1.0
    0x004    CONTROL             RW    bit 0 COUNT_EN (reset 1); bit 1 CLEAR, write 1 to clear every counter, reads 0
    0x008    STATUS              RO    bit 0 LOADED, bit 1 IDLE, bit 2 LOADING, bit 3 LOAD_WAITING
    0x00C    ERRORS              W1C   bit 0 LOAD_SHORT, bit 1 LOAD_LONG, bit 2 OVERFLOW, bit 3 SATURATED, bit 4 RANGE

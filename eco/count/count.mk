@@ -1,0 +1,54 @@
+# ==========================================================================
+# count.mk
+# Release 1.1 candidate count, built as an ECO on 1.0
+# ==========================================================================
+
+COUNT          := $(BUILD)/count
+COUNT_SRC      := $(COUNT)/src
+COUNT_PATCHES  := $(sort $(wildcard eco/count/*.patch))
+COUNT_RTL       = $(addprefix $(COUNT_SRC)/,$(RTL))
+
+.PHONY: count-sources count-synth
+
+# --------------------------------------------------------------------------
+# Patched sources
+# --------------------------------------------------------------------------
+
+# The 1.0 sources are copied and patched under build/, so that rtl/, model/
+# and tb/ keep building release 1.0.
+$(COUNT)/sources.stamp: FORCE
+	$(call stamp,$(RTL) $(wildcard model/*.py) $(wildcard tb/*.sv tb/models/*.sv) $(COUNT_PATCHES))
+
+count-sources: $(COUNT_SRC)/patched
+$(COUNT_SRC)/patched: $(COUNT)/sources.stamp
+	rm -rf $(COUNT_SRC)
+	mkdir -p $(COUNT_SRC)
+	cp -r rtl model tb $(COUNT_SRC)/
+	for patch in $(COUNT_PATCHES); do patch -s -p1 -d $(COUNT_SRC) < $$patch || exit 1; done
+	@touch $@
+
+# --------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# --------------------------------------------------------------------------
+
+$(COUNT)/synth/inputs.stamp: $(COUNT_SRC)/patched FORCE
+	$(call stamp,$(COUNT_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+
+count-synth: $(COUNT)/synth/drawknife.v
+$(COUNT)/synth/drawknife.v: $(COUNT)/synth/inputs.stamp
+	$(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(FUNC_SDC) $(COUNT_RTL) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+
+# --------------------------------------------------------------------------
+# Vectors of release 1.1
+# --------------------------------------------------------------------------
+
+.PHONY: count-cases
+
+count-cases: $(COUNT)/cases/written
+$(COUNT)/cases/written: $(COUNT_SRC)/patched
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 $(COUNT_SRC)/model/gen_cases.py --out $(@D) > $(COUNT)/cases.log 2>&1 || { tail -20 $(COUNT)/cases.log; exit 1; }
+	@touch $@
