@@ -14,16 +14,18 @@ FINAL_DB     = $(firstword $(wildcard $(BUILD)/eco/drawknife.odb $(BUILD)/route/
                                       $(BUILD)/cts/drawknife.odb) $(BUILD)/place/drawknife.odb)
 FINAL_DEF    = $(FINAL_DB:.odb=.def)
 FINAL_STAGE  = $(notdir $(patsubst %/,%,$(dir $(FINAL_DB))))
+SCAN_CHAINS  = $(BUILD)/place/scan_chains.rpt
+CHECK_SYNTH  = $(BUILD)/synth/drawknife.v
 
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 
 check-scan:
-	@LAYOUT="$(LAYOUT)" checks/scan_shift.sh $(FINAL_DB) $(BUILD)/place/scan_chains.rpt $(CHECKS_OUT)/scan
+	@LAYOUT="$(LAYOUT)" checks/scan_shift.sh $(FINAL_DB) $(SCAN_CHAINS) $(CHECKS_OUT)/scan
 
 check-reset:
-	@LAYOUT="$(LAYOUT)" checks/reset_state.sh $(RTL_DIR) $(BUILD)/synth/drawknife.v $(FINAL_DB) $(CHECKS_OUT)/reset
+	@LAYOUT="$(LAYOUT)" checks/reset_state.sh $(RTL_DIR) $(CHECK_SYNTH) $(FINAL_DB) $(CHECKS_OUT)/reset
 
 # The exceptions are matched against the loop in a session of their own,
 # because the markers set there can't be taken back reliably.

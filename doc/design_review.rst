@@ -14,7 +14,10 @@ The architecture plan was reviewed by reading it against the requirements,
 working concrete cases through it: ordinary operation, limits, errors, mode
 changes and the timing and area budgets. A second reading of the plan added
 three cases (R2-1 to R2-3), and a third reading, of the implementation at
-its first signed-off layout, added six (R3-1 to R3-6). Every finding is listed below with its failing
+its first signed-off layout, added six (R3-1 to R3-6). A fourth reading, of
+the release 1.1 change (the candidate count, made as a functional ECO on
+release 1.0's routed database), added seven (EC-1 to EC-4 and R4-1 to
+R4-3). Every finding is listed below with its failing
 case, its severity, the fix now in the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their plusargs
 (``+test=NAME``); layout runs by their record in runs/.
@@ -22,7 +25,7 @@ or layout run that covers it. Testbench runs are named by their plusargs
 2 Findings
 ==========
 
-The table below lists the findings of all three readings.
+The table below lists the findings of all four readings.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -229,3 +232,68 @@ The table below lists the findings of all three readings.
        hold paths at FF of each mode from the sign-off's reports, and the
        records say what sets each slack.
      - records of runs 007 and 008
+   * - EC-1
+     - Stitching the new flops into the nearest chain would put the 128
+       output-buffer flops into the one or two chains at the west edge:
+       they grow by 64 to 128 flops against 1,225, a chain with an odd
+       number of new links inverts, and a new clk flop near the APB block
+       could land in chain 0's pclk segment ahead of the lockup latch.
+     - serious
+     - The new flops are shared among the chains by count and stitched
+       only at the tail of each chain's clk segment, so every chain ends
+       at 1,247 or 1,248 flops. New lengths and polarities are given in
+       the integration notes (6.1).
+     - placed-design check and scan shift simulation on the ECO layout
+   * - EC-2
+     - The nearest clock leaf can be a gated clock. A running count on
+       stage A's gate misses its clear after a one-descriptor candidate
+       (a three-symbol candidate reads 3, and so does a one-symbol
+       candidate after it), and a core reset during a stall never
+       clears it.
+     - serious
+     - Each new flop joins a leaf buffer of the clock that the patched
+       synthesized netlist gives it: the free clk for the running count
+       and the buffer's count array, the lane's result gate for the
+       captured count.
+     - equivalence proof of the ECO netlist; bench cases of a one-symbol
+       candidate after a longer one and of a reset during a stall
+   * - EC-3
+     - entry is a packed [7:0][45:0] named by flat index; widened to 62
+       bits, 322 of its 368 flops would change meaning under the same
+       names.
+     - serious
+     - The count is a separate array (entry_count) beside entry and
+       separate signals in the lane, so every 1.0 register keeps its
+       name and bit.
+     - frozen check within the ECO's goals; equivalence proof
+   * - EC-4
+     - res_data[63:46] already exist as scan-linked flops holding 0;
+       adding 16 new ones and removing the old would cut the chains in 16
+       places.
+     - minor
+     - The D inputs of the existing res_data[61:46] flops are
+       reconnected, so the change adds 256 flops.
+     - scan shift simulation; output timing of the result port
+   * - R4-1
+     - 1.0's ECO stage aimed at +10 ps and read +10.8 ps, while sign-off
+       read +3.2 ps on the same layout, so a flow target does not carry
+       into sign-off.
+     - serious
+     - The difference was measured endpoint by endpoint on 1.0's worst
+       paths, and the ECO's setup and hold targets are derived from it
+       (record 010-flow-against-signoff).
+     - sign-off timing of release 1.0 and of the ECO layout
+   * - R4-2
+     - 1.0's Liberty models carry no derate, so their clock-to-output arcs
+       read about 5% better than sign-off.
+     - minor
+     - Release 1.1's models are written with the sign-off's derates in
+       force, one session a corner, and read back once.
+     - make count-views; record 010-views
+   * - R4-3
+     - 14 of the 23 lost lane-cycles in the measured throughput window
+       had no stated cause.
+     - minor
+     - Each lost lane-cycle is classified from the bench's trace, on
+       release 1.0 and on release 1.1.
+     - run ``workload``; record 010-lost-cycles

@@ -52,3 +52,16 @@ $(COUNT)/cases/written: $(COUNT_SRC)/patched
 	mkdir -p $(@D)
 	python3 $(COUNT_SRC)/model/gen_cases.py --out $(@D) > $(COUNT)/cases.log 2>&1 || { tail -20 $(COUNT)/cases.log; exit 1; }
 	@touch $@
+
+# --------------------------------------------------------------------------
+# Own checks on the ECO layout
+# --------------------------------------------------------------------------
+
+COUNT_CHECKS = FINAL_DB=$(COUNT)/eco/drawknife.odb RTL_DIR=$(COUNT_SRC)/rtl \
+               SCAN_CHAINS=$(COUNT)/eco/scan_chains.rpt CHECK_SYNTH=$(COUNT)/synth/drawknife.v \
+               CHECKS_OUT=$(COUNT)/checks
+
+.PHONY: count-check-own count-check-scan count-check-reset count-check-loop count-check-layout-figures
+
+count-check-own count-check-scan count-check-reset count-check-loop count-check-layout-figures:
+	@$(MAKE) --no-print-directory $(patsubst count-%,%,$@) $(COUNT_CHECKS)
