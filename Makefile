@@ -220,19 +220,35 @@ check:
 
 SIGNOFF      := signoff run signoff/drawknife.toml -j 8
 CI_FUNCTION  := lock,design,bench,coverage,mutants
-CI_CHECKS    := test-model test-vectors test-function test-flow test-floorplan test-early test-route test-equiv
+CI_BENCH     := count-synth test-model test-vectors test-function count-test-model count-test-vectors test-count-function
+CI_LAYOUT    := test-flow test-floorplan test-early test-route test-equiv test-count-eco test-count-route test-count-equiv
+CI_CHECKS    := $(CI_BENCH) $(CI_LAYOUT)
 
-# Each check runs even when an earlier one failed; the last line counts them.
+# The bench group and the layout group run side by side, each check after
+# the one before it even when that failed; the last line counts them all.
 test:
-	@pass=0; fail=0; failed=""; \
-	for check in $(CI_CHECKS); do \
-	    echo "=== $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); \
-	    else fail=$$((fail + 1)); failed="$$failed $$check"; fi; \
-	done; \
-	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	@rm -rf $(BUILD)/ci
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench ci-layout || true
+	@pass=$$(cat $(BUILD)/ci/*.result | grep -c '^pass '); \
+	fail=$$(cat $(BUILD)/ci/*.result | grep -c '^fail '); \
+	missing=""; \
+	for check in $(CI_CHECKS); do grep -q " $$check\$$" $(BUILD)/ci/*.result || missing="$$missing $$check"; done; \
+	failed=$$(grep -h '^fail ' $(BUILD)/ci/*.result | cut -d' ' -f2 | tr '\n' ' '); \
+	[ -z "$$failed" ] || echo "failed: $$failed"; \
+	[ -z "$$missing" ] || { echo "not run:$$missing"; fail=$$((fail + 1)); }; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+.PHONY: ci-bench ci-layout
+ci-bench ci-layout:
+	@for check in $(if $(filter ci-bench,$@),$(CI_BENCH),$(CI_LAYOUT)); do \
+	    echo "=== $$check"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$check; then echo "pass $$check" >> $(BUILD)/ci/$@.result; \
+	    else echo "fail $$check" >> $(BUILD)/ci/$@.result; fi; \
+	    echo "=== $$check: $$(( $$(date +%s) - start )) s"; \
+	done
 
 test-model:
 	python3 model/test_model.py
@@ -259,6 +275,19 @@ test-route: eco
 # The flow's last netlist is proved equal to the RTL.
 test-equiv: eco
 	$(MAKE) --no-print-directory equiv
+
+# Release 1.1: the patched copy's bench, its ECO layout, the same routed
+# layout check and its equivalence.
+test-count-function: count-sources count-cases
+	signoff run signoff/drawknife_count.toml -j 8 --only $(CI_FUNCTION) --out $(BUILD)/signoff/count-function
+
+test-count-eco: count-eco
+
+test-count-route: count-eco
+	@awk -f checks/routed_layout.awk $(COUNT)/eco/routing.rpt $(COUNT)/eco/scenes.rpt
+
+test-count-equiv: count-eco
+	$(MAKE) --no-print-directory count-equiv
 
 # --------------------------------------------------------------------------
 # Later stages
