@@ -297,10 +297,17 @@ test-count-equiv: count-eco
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views
-	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-own
+# Release 1.0's layout is rebuilt, the 1.1 ECO applied to it, and both are
+# signed off one after the other, each followed by the own checks. Every
+# step runs even when one before it failed.
+signoff: gds views count-gds count-views
+	@status=0; \
+	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	signoff run signoff/drawknife_count.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory count-check-own || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/global_route \
-	       $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/gds $(BUILD)/views $(BUILD)/equiv
+	       $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/gds $(BUILD)/views $(BUILD)/equiv $(COUNT)
