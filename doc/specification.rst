@@ -449,7 +449,12 @@ Placed at send time, the last candidate of lane 1 has 148 descriptors and is
 sent about 90 cycles before the other lanes finish, so placement at send
 time gains nothing over the whole pass. In the window of the send-time
 pass the lanes lose 23 lane-cycles, of which the counters show 6 overlay
-conflicts and 3 base-bank conflicts from the 93 candidates that moved.
+conflicts and 3 base-bank conflicts from the 93 candidates that moved. The
+other 14 are last descriptors that wait for the end token while another
+lane holds it: eight times two lanes and twice three lanes reached their
+last descriptors in the same cycle, and the token is granted to one lane a
+cycle. No counter records these cycles. The bench's trace classifies all
+23, and the release 1.1 RTL loses the same cycles (record 010-lost-cycles).
 
 With all four lanes ending candidates in the same cycle the end token
 serializes them, so the latency figure is 6 for a lane alone and 9 when
