@@ -17,6 +17,38 @@ synth = "build/count/synth/drawknife.v"
 def   = "build/count/eco/drawknife.def"
 gds   = "build/count/gds/drawknife.gds"
 
+# --------------------------------------------------------------------------
+# Release 1.0 layout held
+# --------------------------------------------------------------------------
+
+# The ECO starts from release 1.0's routed database. The two removed APB
+# cells computed the 1.0 ID bits of prdata[1:0], and the sixteen removed AND
+# gates held res_data[61:46] at 0; the new logic drives those registers.
+[frozen]
+start  = "build/eco/drawknife.def"
+keep   = ["pins", "pin_order", "outline", "placement"]
+except = [
+    "_072656_",
+    "_083521_",
+    "_108033_",
+    "_108034_",
+    "_108035_",
+    "_108036_",
+    "_108037_",
+    "_108038_",
+    "_108039_",
+    "_108040_",
+    "_108041_",
+    "_108042_",
+    "_108043_",
+    "_108044_",
+    "_108045_",
+    "_108046_",
+    "_108047_",
+    "_108048_"
+]
+reason = "next-state logic of prdata[1:0] and res_data[61:46] that the 1.1 logic replaces, removed once it had no load"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
