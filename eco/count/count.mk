@@ -44,11 +44,23 @@ $(COUNT)/synth/drawknife.v: $(COUNT)/synth/inputs.stamp
 # Vectors of release 1.1
 # --------------------------------------------------------------------------
 
-.PHONY: count-cases
+.PHONY: count-cases count-vectors count-test-model count-test-vectors
 
+# The release 1.0 cases with the count in every result are written at build
+# time. The count cases are committed under tests/cases/count, and
+# count-vectors writes them again.
 count-cases: $(COUNT)/cases/written
 $(COUNT)/cases/written: $(COUNT_SRC)/patched
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	python3 $(COUNT_SRC)/model/gen_cases.py --out $(@D) > $(COUNT)/cases.log 2>&1 || { tail -20 $(COUNT)/cases.log; exit 1; }
 	@touch $@
+
+count-vectors: $(COUNT_SRC)/patched
+	python3 $(COUNT_SRC)/model/gen_cases.py
+
+count-test-model: $(COUNT_SRC)/patched
+	python3 $(COUNT_SRC)/model/test_model.py
+
+count-test-vectors: $(COUNT_SRC)/patched
+	python3 $(COUNT_SRC)/model/gen_cases.py --check
