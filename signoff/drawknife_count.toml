@@ -203,3 +203,33 @@ sources.VSS = [
     ["M9", 224.860, 127.151],
     ["M9", 224.860, 177.151]
 ]
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+
+# The faults of release 1.0 patch rtl/, so the patched sources are made
+# again from the faulty copy. The count faults patch those sources directly.
+
+[[fault]]
+patch   = "tests/cases/faults/ev_forward.patch"
+build   = "make count-sources"
+fails   = "bench:run/test=reuse"
+
+[[fault]]
+patch   = "tests/cases/faults/ev_parity.patch"
+build   = "make count-sources"
+fails   = "bench:run/test=reuse"
+
+[[fault]]
+patch   = "tests/cases/faults/load_in_candidate.patch"
+build   = "make count-sources"
+fails   = "bench:run/test=loads"
+
+[[fault]]
+patch   = "tests/cases/faults/count_stage_clock.patch"
+fails   = "bench:run/test=core_reset"
+
+[[fault]]
+patch   = "tests/cases/faults/count_wraps.patch"
+fails   = "bench:run/test=limits"
