@@ -295,7 +295,8 @@ test-count-equiv: count-eco
 
 # The whole sign-off of the final layout, then the project's own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS       ?=
+COUNT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # Release 1.0's layout is rebuilt, the 1.1 ECO applied to it, and both are
 # signed off one after the other, each followed by the own checks. Every
@@ -304,7 +305,7 @@ signoff: gds views count-gds count-views
 	@status=0; \
 	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
-	signoff run signoff/drawknife_count.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/drawknife_count.toml -j 8 $(COUNT_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory count-check-own || status=1; \
 	exit $$status
 

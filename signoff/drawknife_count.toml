@@ -265,3 +265,23 @@ fails   = "bench:run/test=core_reset"
 [[fault]]
 patch   = "tests/cases/faults/count_wraps.patch"
 fails   = "bench:run/test=limits"
+
+# The three faults of 1.0's own checks, on the ECO layout and the patched
+# sources. The lockup fault cuts the latch in the ECO database.
+
+[[fault]]
+patch   = "tests/cases/faults/loop_multicycle.patch"
+command = "make count-check-loop"
+says    = "a path exception matches a loop path"
+
+[[fault]]
+name    = "lockup_open"
+build   = "make --no-print-directory --eval 'lockup_open: ; LOCKUP_DB=build/count/eco/drawknife.odb $(LAYOUT) tests/cases/faults/lockup_open.tcl' lockup_open"
+command = "make count-check-scan"
+says    = "chain 0: cycle"
+
+[[fault]]
+patch   = "tests/cases/faults/valid_reset.patch"
+build   = "make count-sources"
+command = "make count-check-reset"
+says    = "samples of control outputs unknown"
