@@ -52,3 +52,38 @@ $(COUNT)/cases/written: $(COUNT_SRC)/patched
 	mkdir -p $(@D)
 	python3 $(COUNT_SRC)/model/gen_cases.py --out $(@D) > $(COUNT)/cases.log 2>&1 || { tail -20 $(COUNT)/cases.log; exit 1; }
 	@touch $@
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+.PHONY: count-gds count-views
+
+$(COUNT)/gds/inputs.stamp: $(COUNT)/eco/drawknife.def FORCE
+	$(call stamp,$< flow/gds.py)
+
+count-gds: $(COUNT)/gds/drawknife.gds
+$(COUNT)/gds/drawknife.gds: $(COUNT)/gds/inputs.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(COUNT)/eco/drawknife.def -rd out_file=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd top=drawknife > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep 'gds.py:' $(@D)/gds.log
+
+$(COUNT)/views/inputs.stamp: $(COUNT)/eco/drawknife.def FORCE
+	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl flow/lef_supplies.tcl \
+	    eco/count/views.tcl eco/count/derate_model.py)
+
+# The same set as make views, from the ECO layout, with the models' delay
+# arcs derated as sign-off times the block; eco/count/views.tcl says how.
+count-views: $(COUNT)/views/drawknife_ff.lib $(COUNT)/gds/drawknife.gds
+$(COUNT)/views/drawknife_ff.lib: $(COUNT)/views/inputs.stamp
+	cp $(COUNT)/eco/drawknife.odb $(COUNT)/eco/drawknife.def $(@D)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(@D)/drawknife_views.sdc
+	for corner in ss ff tt; do \
+	    FLOW_IN=$(COUNT)/eco FLOW_OUT=$(@D) VIEW_CORNER=$$corner \
+	        $(LAYOUT) eco/count/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@cat $(@D)/clock_slew_*.rpt
+	@grep -h -E 'lef_supplies:|derate_model.py:' $(@D)/views_ss.log $(@D)/views_ff.log $(@D)/views_tt.log
+	@ls -l $(@D)
