@@ -52,3 +52,29 @@ $(COUNT)/cases/written: $(COUNT_SRC)/patched
 	mkdir -p $(@D)
 	python3 $(COUNT_SRC)/model/gen_cases.py --out $(@D) > $(COUNT)/cases.log 2>&1 || { tail -20 $(COUNT)/cases.log; exit 1; }
 	@touch $@
+
+# --------------------------------------------------------------------------
+# Layout ECO
+# --------------------------------------------------------------------------
+
+# The count logic goes into 1.0's final routed database: the cones of the
+# new and changed registers are copied from the patched netlist, placed
+# beside their loads with every 1.0 cell held, and only touched nets are
+# routed again.
+COUNT_ECO      := $(COUNT)/eco
+COUNT_LAYOUT   := eco/count/layout.tcl eco/count/cones.py flow/scan_swap.tcl
+
+.PHONY: count-eco
+
+$(COUNT_ECO)/inputs.stamp: $(BUILD)/eco/drawknife.def $(COUNT)/synth/drawknife.v FORCE
+	$(call stamp,$(BUILD)/eco/drawknife.def $(BUILD)/eco/drawknife.odb $(BUILD)/synth/drawknife.v \
+	    $(COUNT)/synth/drawknife.v $(SCENES) $(REPORTS) $(COUNT_LAYOUT))
+
+count-eco: $(COUNT_ECO)/drawknife.def
+$(COUNT_ECO)/drawknife.def: $(COUNT_ECO)/inputs.stamp
+	python3 eco/count/cones.py $(BUILD)/synth/drawknife.v $(COUNT)/synth/drawknife.v \
+	    $(FLOW_HOME)/platforms/asap7 $(@D) > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; exit 1; }
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) COUNT_CONES=$(@D)/cones.tcl \
+	    $(STAGE) $(LAYOUT) eco/count/layout.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; exit 1; }
+	@cat $(@D)/routing.rpt $(@D)/scenes.rpt $(@D)/scan_chains.rpt
+	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
