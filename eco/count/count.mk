@@ -62,9 +62,10 @@ $(COUNT)/cases/written: $(COUNT_SRC)/patched
 # beside their loads with every 1.0 cell held, and only touched nets are
 # routed again.
 COUNT_ECO      := $(COUNT)/eco
-COUNT_LAYOUT   := eco/count/layout.tcl eco/count/cones.py flow/scan_swap.tcl
+COUNT_HOOKS    := tools/count_hooks.tcl
+COUNT_LAYOUT   := eco/count/layout.tcl eco/count/cones.py flow/scan_swap.tcl $(COUNT_HOOKS)
 
-.PHONY: count-eco
+.PHONY: count-eco count-eco-figure
 
 $(COUNT_ECO)/inputs.stamp: $(BUILD)/eco/drawknife.def $(COUNT)/synth/drawknife.v FORCE
 	$(call stamp,$(BUILD)/eco/drawknife.def $(BUILD)/eco/drawknife.odb $(BUILD)/synth/drawknife.v \
@@ -74,7 +75,37 @@ count-eco: $(COUNT_ECO)/drawknife.def
 $(COUNT_ECO)/drawknife.def: $(COUNT_ECO)/inputs.stamp
 	python3 eco/count/cones.py $(BUILD)/synth/drawknife.v $(COUNT)/synth/drawknife.v \
 	    $(FLOW_HOME)/platforms/asap7 $(@D) > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; exit 1; }
-	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) COUNT_CONES=$(@D)/cones.tcl \
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) COUNT_CONES=$(@D)/cones.tcl COUNT_HOOKS=$(COUNT_HOOKS) \
 	    $(STAGE) $(LAYOUT) eco/count/layout.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; exit 1; }
 	@cat $(@D)/routing.rpt $(@D)/scenes.rpt $(@D)/scan_chains.rpt
 	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
+
+# The ECO's cells on the layout, coloured by function group; the committed
+# figure is drawn coarse to stay small.
+count-eco-figure: $(COUNT_ECO)/drawknife.def eco/count/eco_image.tcl flow/png_note.tcl
+	@mkdir -p doc/figures
+	IMAGE_DEF=$< IMAGE_TABLE=$(COUNT_ECO)/eco_cells.rpt IMAGE_OUT=$(abspath doc/figures/eco_cells.png) \
+	    IMAGE_RESOLUTION=0.4 $(PICTURE) eco/count/eco_image.tcl > $(COUNT_ECO)/figure.log 2>&1 \
+	    || { tail -20 $(COUNT_ECO)/figure.log; exit 1; }
+	@grep 'eco_image.tcl:' $(COUNT_ECO)/figure.log
+	@test -s doc/figures/eco_cells.png
+
+# --------------------------------------------------------------------------
+# Equivalence of release 1.1
+# --------------------------------------------------------------------------
+
+# The ECO's final netlist against the patched netlist, and that against the
+# patched RTL, as 1.0's equiv does, in the real folder behind build/.
+COUNT_EQUIV    := $(COUNT)/equiv
+
+.PHONY: count-equiv
+
+count-equiv: $(COUNT_ECO)/drawknife.def
+	rm -rf $(COUNT_EQUIV)
+	mkdir -p $(COUNT_EQUIV)/in/lib
+	FLOW_IN=$(COUNT_ECO) FLOW_OUT=$(COUNT_EQUIV)/in/net.v \
+	    $(LAYOUT) flow/equiv_netlist.tcl > $(COUNT_EQUIV)/netlist.log 2>&1 || { tail -20 $(COUNT_EQUIV)/netlist.log; exit 1; }
+	FLOW_NETLIST=$(COUNT)/synth/drawknife.v FLOW_OUT=$(COUNT_EQUIV)/in/synth.v \
+	    $(LAYOUT) flow/equiv_netlist.tcl > $(COUNT_EQUIV)/synth_netlist.log 2>&1 || { tail -20 $(COUNT_EQUIV)/synth_netlist.log; exit 1; }
+	cp -r $(COUNT)/synth/stages $(COUNT_EQUIV)/in/stages
+	$(call equiv_check,$(realpath $(COUNT))/equiv,$(COUNT_RTL))

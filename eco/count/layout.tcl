@@ -17,19 +17,29 @@ set out_dir $::env(FLOW_OUT)
 # path keeps its timing.
 set isolate_slack     50
 set isolate_fanout    4
+set isolate_reach     25
 set isolate_cell      BUFx2_ASAP7_75t_R
 
-# New flops join existing clock leaves and scan_en nets, a few to each.
-# Each result gate and its copy drive two leaves, which take a lane's
-# sixteen captured count flops between them.
-set leaf_added_max    8
-set leaf_fanout_max   36
+# res_ready starts the new result path at its port buffer, where an
+# isolation buffer would cost the new path more than its two loads cost
+# the old one.
+set direct_taps       {port:res_ready}
+
+# New flops join the clock leaves and scan_en nets near them, each leaf up
+# to the fanout that keeps its slew near 1.0's; the rest get leaves of
+# their own.
+set leaf_fanout_max   {BUFx4_ASAP7_75t_L 16 default 18}
+set leaf_reach        20
+set new_leaf_fanout   14
 set enable_fanout_max 32
 
 # The flow reads setup about 7 ps better than sign-off did on 1.0, so the
 # new logic aims at 15 ps.
 set setup_target      15
 set hold_target       5
+
+# 1.0 paths under this setup slack keep their wires in the detailed route.
+set guard_slack       20
 
 set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
                        FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -60,7 +70,20 @@ foreach scene $scenes {
     dict set slack_before $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 
+# 1.0 nets on paths with little setup slack, which the detailed route is
+# to leave where they lie: its detours otherwise slowed 1.0's worst path.
+set critical_nets {}
+foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $guard_slack \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net ne ""} { dict set critical_nets [get_full_name $net] 1 }
+    }
+}
+set critical_nets [dict keys $critical_nets]
+
 source $::env(COUNT_CONES)
+source $::env(COUNT_HOOKS)
 
 # --------------------------------------------------------------------------
 # Helpers
@@ -190,29 +213,34 @@ proc boundary_pin {key} {
     error "port $name has no input buffer"
 }
 
+# The new loads join the 1.0 nets for now; whether a net gets a buffer of
+# its own is decided once the new cells are placed.
 set boundary {}
-set isolated {}
+set boundary_slack {}
 set added {}
 dict for {key count} $new_loads {
     set pin  [boundary_pin $key]
-    set net  [$pin getNet]
     set path "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    set slack [get_property [get_pins -quiet $path] slack_max]
-    if {$slack eq "" || $slack < $isolate_slack || $count > $isolate_fanout} {
-        set index  [llength $isolated]
-        set buffer [odb::dbInst_create $block [$db findMaster $isolate_cell] count_eco_isolate_$index]
-        set output [odb::dbNet_create $block count_eco_isolated_$index]
-        lassign [centre_of [$pin getInst]] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        dict set boundary $key $output
-        lappend isolated [list $buffer $key $count $slack]
-        dict set added [$buffer getName] [list $isolate_cell "isolation of $key"]
-    } else {
-        dict set boundary $key $net
+    dict set boundary $key [$pin getNet]
+    dict set boundary_slack $key [get_property [get_pins -quiet $path] slack_max]
+}
+
+proc isolate {net loads name reason} {
+    global block db isolate_cell added
+    set driver [driver_of $net]
+    set buffer [odb::dbInst_create $block [$db findMaster $isolate_cell] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    lassign [centre_of [$driver getInst]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
     }
+    dict set added $name [list $isolate_cell "$reason [$net getName]"]
+    return $buffer
 }
 
 # --------------------------------------------------------------------------
@@ -315,8 +343,7 @@ while {[llength $dead_roots]} {
         lappend dead_roots [list $input $reason]
     }
 }
-puts "Count ECO: [llength $movable] cells and flops added, [llength $isolated] isolation buffers,\
-      [llength $removed] dead cells removed"
+puts "Count ECO: [llength $movable] cells and flops added, [llength $removed] dead cells removed"
 
 # --------------------------------------------------------------------------
 # Placement
@@ -424,6 +451,27 @@ source $flow_dir/supplies.tcl
 
 
 # --------------------------------------------------------------------------
+# Isolation of the tapped 1.0 nets
+# --------------------------------------------------------------------------
+
+set isolated {}
+dict for {key net} $boundary {
+    set loads {}
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![dict exists $is_new [$iterm getInst]]} continue
+        lappend loads $iterm
+        set reach [expr {max($reach, [distance [centre_of [[driver_of $net] getInst]] [centre_of [$iterm getInst]]])}]
+    }
+    set slack [dict get $boundary_slack $key]
+    set reach [expr {$reach / double([$block getDefUnits])}]
+    if {$key in $direct_taps} continue
+    if {$slack ne "" && $slack >= $isolate_slack && [llength $loads] <= $isolate_fanout && $reach <= $isolate_reach} continue
+    set buffer [isolate $net $loads count_eco_isolate_[llength $isolated] "isolation of"]
+    lappend isolated [list $buffer $key [llength $loads] $slack $reach]
+}
+
+# --------------------------------------------------------------------------
 # Clocks of the new flops
 # --------------------------------------------------------------------------
 
@@ -454,32 +502,25 @@ while {[llength $nets]} {
     }
 }
 
-# Leaves of each result gate: the nets that clock its 1.0 registers.
-set gate_leaves {}
-dict for {gate peers} $count_gates {
-    set nets {}
-    foreach peer $peers {
-        lappend nets [[[find_inst $peer] findITerm CLK] getNet]
-    }
-    dict set gate_leaves $gate [lsort -unique $nets]
-}
-
-# The leaf whose registers lie nearest the new flop, while it has room.
+# The leaf whose registers lie nearest the new flop, while it has room
+# and lies within reach.
 set leaf_use {}
 set leaf_points {}
-foreach net [concat $free_leaves {*}[dict values $gate_leaves]] {
+foreach net $free_leaves {
     dict set leaf_points $net [lmap sink [register_sinks $net] {centre_of $sink}]
 }
-proc nearest_leaf {inst leaves} {
-    global leaf_use leaf_added_max leaf_fanout_max leaf_points
-    set point [centre_of $inst]
+proc nearest_leaf {point room} {
+    global leaf_use leaf_fanout_max leaf_points leaf_reach block
+    set reach [expr {$room ? $leaf_reach * [$block getDefUnits] : 1e18}]
     set best NULL
-    set best_distance 1e18
-    foreach net $leaves {
-        set count [expr {[dict exists $leaf_use $net] ? [llength [dict get $leaf_use $net]] : 0}]
-        if {$count >= $leaf_added_max} continue
-        if {[llength [dict get $leaf_points $net]] + $count >= $leaf_fanout_max} continue
-        foreach sink [dict get $leaf_points $net] {
+    set best_distance $reach
+    dict for {net sinks} $leaf_points {
+        set count  [expr {[dict exists $leaf_use $net] ? [llength [dict get $leaf_use $net]] : 0}]
+        set master [[[driver_of $net] getInst] getMaster]
+        set limit  [expr {[dict exists $leaf_fanout_max [$master getName]] ?
+                          [dict get $leaf_fanout_max [$master getName]] : [dict get $leaf_fanout_max default]}]
+        if {$room && [llength $sinks] + $count >= $limit} continue
+        foreach sink $sinks {
             set gap [distance $point $sink]
             if {$gap < $best_distance} {
                 set best $net
@@ -487,25 +528,107 @@ proc nearest_leaf {inst leaves} {
             }
         }
     }
-    if {$best eq "NULL"} { error "no clock leaf with room for [$inst getName]" }
     return $best
 }
 
-set leaf_before {}
+proc clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc centroid {insts} {
+    set points [lmap inst $insts {centre_of $inst}]
+    list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+         [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+}
+
+set free_flops {}
+set gate_flops {}
 foreach item $new_flops {
     lassign $item inst clock group
     if {[lindex $clock 0] eq "port"} {
-        set leaves $free_leaves
+        lappend free_flops $inst
     } else {
-        set leaves [dict get $gate_leaves [lindex $clock 1]]
+        dict lappend gate_flops [lindex $clock 1] $inst
     }
-    set leaf [nearest_leaf $inst $leaves]
-    if {![dict exists $leaf_before $leaf]} {
-        dict set leaf_before $leaf [llength [$leaf getITerms]]
+}
+
+set waiting {}
+foreach inst $free_flops {
+    set leaf [nearest_leaf [centre_of $inst] 1]
+    if {$leaf eq "NULL"} {
+        lappend waiting $inst
+        continue
     }
     [$inst findITerm CLK] connect $leaf
     dict lappend leaf_use $leaf $inst
 }
+
+# Flops that no leaf near them can take get a new leaf, a copy of the
+# nearest leaf's buffer on the same parent net, so their latency follows it.
+set clock_cells {}
+while {[llength $waiting]} {
+    set seed   [lindex $waiting 0]
+    set point  [centre_of $seed]
+    set model  [[driver_of [nearest_leaf $point 0]] getInst]
+    set reach  [expr {$leaf_reach * [$block getDefUnits]}]
+    set ranked [lsort -integer -index 0 [lmap inst $waiting {list [distance $point [centre_of $inst]] $inst}]]
+    set members {}
+    set waiting {}
+    foreach item $ranked {
+        lassign $item gap inst
+        if {[llength $members] < $new_leaf_fanout && $gap <= $reach} {
+            lappend members $inst
+        } else {
+            lappend waiting $inst
+        }
+    }
+
+    set index  [llength $clock_cells]
+    set buffer [odb::dbInst_create $block [$model getMaster] count_eco_clock_leaf_$index]
+    set net    [clock_net count_eco_clock_$index]
+    [$buffer findITerm A] connect [[$model findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    lassign [centroid $members] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach inst $members {
+        [$inst findITerm CLK] connect $net
+    }
+    dict set leaf_use $net $members
+    lappend clock_cells $buffer
+    dict set added [$buffer getName] [list [[$model getMaster] getName] "clock leaf, copy of [$model getName]"]
+}
+
+# Each lane's captured count takes a copy of its result gate, on the gate's
+# own clock, enable and scan_en nets, as the tree builder copied the gates;
+# the 1.0 registers on the gate keep their load.
+dict for {gate flops} $gate_flops {
+    set model  [find_inst $gate]
+    set index  [llength $clock_cells]
+    set copy   [odb::dbInst_create $block [$model getMaster] count_eco_clock_gate_$index]
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$model findITerm $pin] getNet]
+    }
+    set net [clock_net count_eco_gated_clock_$index]
+    [$copy findITerm GCLK] connect $net
+    lassign [centroid $flops] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach inst $flops {
+        [$inst findITerm CLK] connect $net
+    }
+    dict set leaf_use $net $flops
+    lappend clock_cells $copy
+    dict set added [$copy getName] [list [[$model getMaster] getName] "clock gate, copy of [$model getName]"]
+}
+
+hold_old_cells 1
+detailed_placement
+hold_old_cells 0
+source $flow_dir/supplies.tcl
 
 # --------------------------------------------------------------------------
 # Scan enable
@@ -612,6 +735,7 @@ proc inversions {links} {
 }
 
 set chains {}
+set scan_buffers {}
 set total [llength $new_flops]
 for {set k 0} {$k < $scan_chains} {incr k} {
     set links [trace_chain $k]
@@ -659,9 +783,15 @@ for {set k 0} {$k < $scan_chains} {incr k} {
             }
         }
     }
+    # The 1.0 net drives the link to the group through a buffer of its own,
+    # so the long wire loads no 1.0 flop.
     lassign $best index group
     set iterm [lindex $links $index 1]
     set net   [$iterm getNet]
+    set first [lindex $group 0]
+    set buffer [isolate $net [list] count_eco_scan_link_$k "scan link from"]
+    set net   [[$buffer findITerm Y] getNet]
+    lappend scan_buffers $buffer
     foreach flop $group {
         [$flop findITerm SI] connect $net
         set net [[$flop findITerm QN] getNet]
@@ -695,28 +825,19 @@ file rename -force $out_dir/scenes.rpt $out_dir/scenes_global_route.rpt
 # Repair of the new logic
 # --------------------------------------------------------------------------
 
-# 1.0 cells and the 1.0 nets that the change did not touch are left alone;
-# the cells stay locked, so the repair places only its own.
-set stale_names {}
-foreach name $stale { dict set stale_names $name 1 }
+# 1.0 cells and nets and the new clock cells are left alone, so that no
+# repair rebuilds 1.0 logic behind new cells; the 1.0 cells stay locked,
+# so the repair places only its own.
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set name [$net getName]
-    if {[string match count_eco_* $name] || [dict exists $stale_names $name]} continue
+    if {[$net getSigType] eq "SIGNAL" && [string match count_eco_* [$net getName]]} continue
     $net setDoNotTouch 1
     lappend held_nets $net
 }
-foreach item $isolated {
-    set net [[[lindex $item 0] findITerm A] getNet]
-    if {![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
 set held_cells {}
 foreach inst [$block getInsts] {
-    if {[dict exists $old_status [$inst getName]]} {
+    if {[dict exists $old_status [$inst getName]] || $inst in $clock_cells} {
         $inst setDoNotTouch 1
         lappend held_cells $inst
     }
@@ -726,8 +847,8 @@ set signatures_repair [pin_signatures]
 global_route -start_incremental
 hold_old_cells 1
 repair_limits
-repair_timing -setup -setup_margin $setup_target -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_target -hold_missed_only -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $setup_target -skip_placing_again
+repair_timing -hold -hold_margin $hold_target -hold_missed_only -skip_placing_again
 detailed_placement
 hold_old_cells 0
 source $flow_dir/supplies.tcl
@@ -742,9 +863,10 @@ write_db $out_dir/1_placed.odb
 # Detailed route
 # --------------------------------------------------------------------------
 
+set critical_nets [lmap name $critical_nets {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
 detailed_route -output_drc $out_dir/drc.rpt \
     -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
-    -verbose 1
+    {*}[route_guard_options $critical_nets] -verbose 1
 set antennas [check_antennas -report_file $out_dir/antennas.rpt]
 write_db $out_dir/2_routed.odb
 
@@ -809,15 +931,26 @@ close $file
 # have kept at none
 set moved 0
 set resized 0
+set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $old_master $name]} continue
+    incr kept
     if {[$inst getLocation] ne [dict get $old_place $name]} { incr moved }
     if {[[$inst getMaster] getName] ne [dict get $old_master $name]} { incr resized }
 }
+set gone [expr {[dict size $old_master] - $kept - [llength $removed]}]
 
-# Cells that the repairs added carry their own names; they count as added.
+# Cells that the repairs added carry their own names; they count as added,
+# and copied cells that the repair rebuilt count as removed by it.
 set file [open $out_dir/eco_cells.rpt w]
+set rebuilt 0
+dict for {name item} $added {
+    if {[$block findInst $name] eq "NULL"} {
+        dict unset added $name
+        incr rebuilt
+    }
+}
 set repair_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -832,11 +965,16 @@ puts $file [format "%-36s %8d" "cells added" [dict size $added]]
 puts $file [format "%-36s %8d" "  new registers" [llength $new_flops]]
 puts $file [format "%-36s %8d" "  copied logic cells" [llength $count_cells]]
 puts $file [format "%-36s %8d" "  isolation buffers" [llength $isolated]]
-puts $file [format "%-36s %8d" "  repair cells" [expr {[dict size $added] - [llength $new_flops] - [llength $count_cells] - [llength $isolated]}]]
+puts $file [format "%-36s %8d" "  clock leaves and gate copies" [llength $clock_cells]]
+puts $file [format "%-36s %8d" "  scan link buffers" [llength $scan_buffers]]
+puts $file [format "%-36s %8d" "  repair cells" [expr {[dict size $added] + $rebuilt - [llength $new_flops] - [llength $count_cells]
+                                                        - [llength $isolated] - [llength $clock_cells] - [llength $scan_buffers]}]]
+puts $file [format "%-36s %8d" "  less copied cells that it rebuilt" $rebuilt]
 puts $file [format "%-36s %8d" "cells removed" [llength $removed]]
 puts $file [format "%-36s %8d" "nets removed" $nets_removed]
 puts $file [format "%-36s %8d" "1.0 cells moved" $moved]
 puts $file [format "%-36s %8d" "1.0 cells resized" $resized]
+puts $file [format "%-36s %8d" "1.0 cells gone but the dead" $gone]
 puts $file [format "%-36s %8d" "registers reconnected" [llength $count_reconnect]]
 set old_nets 0
 foreach name $stale {
@@ -887,8 +1025,9 @@ dict for {net flops} $leaf_use {
     foreach sink [register_sinks $net] {
         set slew [expr {max($slew, [get_property [get_pins "[$sink getName]/CLK"] slew_max])}]
     }
+    set count [llength [register_sinks $net]]
     puts $file [format "%-40s %-22s %6d %6d %9.1f" [$net getName] [[$driver getMaster] getName] \
-        [expr {[dict get $leaf_before $net] - 1}] [expr {[llength [$net getITerms]] - 1}] $slew]
+        [expr {$count - [llength $flops]}] $count $slew]
 }
 puts $file ""
 
@@ -900,8 +1039,8 @@ puts $file ""
 
 puts $file "Isolation buffers on 1.0 nets"
 foreach item $isolated {
-    lassign $item buffer key count slack
-    puts $file [format "%-24s %-56s %4d loads, slack %s" [$buffer getName] $key $count $slack]
+    lassign $item buffer key count slack reach
+    puts $file [format "%-24s %-56s %4d loads, %6.1f um, slack %s" [$buffer getName] $key $count $reach $slack]
 }
 puts $file ""
 
@@ -916,6 +1055,8 @@ puts $file "Cells added"
 dict for {name item} $added {
     lassign $item master group
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
     lassign [$inst getLocation] x y
     puts $file [format "%-64s %-24s %9.3f %9.3f  %s" $name $master \
         [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}] $group]
