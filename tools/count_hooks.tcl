@@ -8,3 +8,10 @@
 proc route_guard_options {nets} {
     list -first_nets $nets
 }
+
+# laypnr's repair prices area against period over the whole block, and
+# stops on the new logic's paths once a buffer costs more than it gains;
+# a higher price of period lets it go on.
+proc set_repair_price {} {
+    set_opt_config -area_per_period 20
+}
