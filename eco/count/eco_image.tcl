@@ -36,14 +36,15 @@ foreach line [split [read $file] \n] {
         set listing 1
         continue
     }
-    if {!$listing || [llength $line] < 5} continue
-    set name  [lindex $line 0]
-    set group [join [lrange $line 4 end]]
+    if {!$listing || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+(.*)$} $line -> name group]} continue
     gui::highlight_inst $name [colour_of $group]
     incr count
 }
 close $file
-if {!$count} { error "no added cells in $::env(IMAGE_TABLE)" }
+if {!$count} {
+    puts "eco_image.tcl: no added cells in $::env(IMAGE_TABLE)"
+    exit 1
+}
 
 # Without an area the offscreen window has no size yet and nothing is saved.
 set block [ord::get_db_block]

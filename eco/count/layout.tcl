@@ -30,7 +30,7 @@ set direct_taps       {port:res_ready}
 # their own.
 set leaf_fanout_max   {BUFx4_ASAP7_75t_L 16 default 18}
 set leaf_reach        20
-set new_leaf_fanout   14
+set new_leaf_fanout   10
 set enable_fanout_max 32
 
 # The flow reads setup about 7 ps better than sign-off did on 1.0, so the
@@ -516,7 +516,9 @@ proc nearest_leaf {point room} {
     set best_distance $reach
     dict for {net sinks} $leaf_points {
         set count  [expr {[dict exists $leaf_use $net] ? [llength [dict get $leaf_use $net]] : 0}]
-        set master [[[driver_of $net] getInst] getMaster]
+        set driver [[driver_of $net] getInst]
+        if {$room && [distance $point [centre_of $driver]] > $reach} continue
+        set master [$driver getMaster]
         set limit  [expr {[dict exists $leaf_fanout_max [$master getName]] ?
                           [dict get $leaf_fanout_max [$master getName]] : [dict get $leaf_fanout_max default]}]
         if {$room && [llength $sinks] + $count >= $limit} continue
@@ -602,10 +604,23 @@ while {[llength $waiting]} {
     dict set added [$buffer getName] [list [[$model getMaster] getName] "clock leaf, copy of [$model getName]"]
 }
 
-# Each lane's captured count takes a copy of its result gate, on the gate's
+# Each lane's captured count takes copies of its result gate, on the gate's
 # own clock, enable and scan_en nets, as the tree builder copied the gates;
-# the 1.0 registers on the gate keep their load.
+# the 1.0 registers on the gate keep their load. The flops are split by
+# place into groups of a new leaf's fanout.
+set gate_groups {}
 dict for {gate flops} $gate_flops {
+    set groups [expr {([llength $flops] + $new_leaf_fanout - 1) / $new_leaf_fanout}]
+    set size   [expr {([llength $flops] + $groups - 1) / $groups}]
+    set ranked [lmap item [lsort -real -index 0 [lmap inst $flops {list [snake_key [centre_of $inst]] $inst}]] {
+        lindex $item 1
+    }]
+    for {set start 0} {$start < [llength $ranked]} {incr start $size} {
+        lappend gate_groups [list $gate [lrange $ranked $start [expr {$start + $size - 1}]]]
+    }
+}
+foreach item $gate_groups {
+    lassign $item gate flops
     set model  [find_inst $gate]
     set index  [llength $clock_cells]
     set copy   [odb::dbInst_create $block [$model getMaster] count_eco_clock_gate_$index]
@@ -847,6 +862,7 @@ set signatures_repair [pin_signatures]
 global_route -start_incremental
 hold_old_cells 1
 repair_limits
+set_repair_price
 repair_timing -setup -setup_margin $setup_target -skip_placing_again
 repair_timing -hold -hold_margin $hold_target -hold_missed_only -skip_placing_again
 detailed_placement
