@@ -49,6 +49,29 @@ except = [
 ]
 reason = "next-state logic of prdata[1:0] and res_data[61:46] that the 1.1 logic replaces, removed once it had no load"
 
+# The ECO's own bounds. Synthesis of the patched RTL gives 938 cells more
+# than release 1.0 (256 registers and 682 gates); repair, isolation, clock
+# and scan-link buffers may add half as many again, so at most 1,400 cells
+# are added. Each added cell drives a net of its own and about 450 nets of
+# 1.0 gain a load or a clock or scan link; the router may reroute as many
+# neighbours again, so at most 3,500 nets are rerouted. No 1.0 cell moves,
+# and only the 18 cells listed above are removed.
+[[goal]]
+figure = "cells_added"
+max    = 1400
+
+[[goal]]
+figure = "cells_removed"
+max    = 18
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3500
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
