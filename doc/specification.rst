@@ -559,3 +559,89 @@ and the DR-4 fix rests on the window and tag clears. valid_reset exercises
 only the RTL part of the reset check, because its copy is not synthesized
 or laid out again, so no planted fault shows that the netlist parts of that
 check would catch a reset lost in synthesis or layout.
+
+12 Release 1.1
+==============
+
+12.1 Change
+-----------
+
+Release 1.1 returns with every result the number of non-empty descriptors
+of its candidate, the last one included, saturating at 65,535, in
+res_data[61:46] (interface 3.1), and reads 0x444B0402 from the ID
+register. Nothing else changes at the ports or in the registers, and the
+throughput, latency and reset behaviour are those of release 1.0.
+
+The logic of the change is listed below by unit.
+
+.. table:: Release 1.1 logic
+
+   ==================  ================================  =======================================================
+   Unit                Registers                         Function
+   ==================  ================================  =======================================================
+   cost_accumulator    count[15:0]                       running count of the candidate, on the free clk, cleared
+                                                         by the core reset and after each last descriptor
+   cost_accumulator    result_count[15:0]                count with the last descriptor, captured on the result
+                                                         gate with result_cost
+   result_merge        entry_count[7:0][15:0]            count of each output-buffer entry, beside entry
+   result_merge        res_data[61:46] (1.0 registers)   count of the result word, from entry_count or the lane
+   apb_regs            prdata[1:0] (1.0 registers)       the new ID value
+   ==================  ================================  =======================================================
+
+The running count is clocked by the free clk and not by stage A's gate,
+because that gate ticks only after a cycle with a descriptor in C, so a
+count on it would miss its clear after a one-descriptor candidate. Every
+1.0 register keeps its name and bit. The count is an array of its own, so
+the packed entry array, named by flat index, is not widened.
+
+12.2 ECO
+--------
+
+The RTL of release 1.0 stays in rtl/, and make still builds 1.0's routed
+database unchanged. The change is a patch in eco/count/ that make applies to
+a copy of the RTL under build/, with patches for the model and the
+testbench beside it. The patched RTL is synthesized with release 1.0's
+script, and a script on 1.0's final routed database (eco/count/layout.tcl)
+puts the change into the layout:
+
+1. The new registers and the registers whose next state changed are found
+   by name in the two synthesized netlists, and their fan-in cones are
+   copied from the patched netlist, up to registers, ports and macro pins
+   of release 1.0.
+2. New registers are scan flops under their synthesized names. The D
+   inputs of the existing res_data[61:46] and prdata[1:0] registers are
+   reconnected, and the cells that held them (16 AND gates and 2 APB
+   gates) are removed once they have no load.
+3. Every 1.0 cell is locked. New registers start beside the 1.0 register
+   of the same bit (the accumulator's total, result_cost, the entry's cost
+   bits), new gates at the mean of the pins they are wired to, and all are
+   legalized into free sites.
+4. A 1.0 net that the new logic taps on a path with little setup slack gets
+   a buffer of its own, so that its old loads keep their timing.
+5. The new flops join leaves of the ungated clk tree near them, and each
+   lane's captured count takes copies of that lane's result gate, on the
+   gate's own clock, enable and scan enable nets. Scan enable comes from
+   the nearest net of its distribution.
+6. The 256 new flops are shared among the 12 chains, so that every chain
+   ends at 1,247 or 1,248 flops, and stitched only into clk segments after
+   chain 0's lockup latch.
+7. Only the nets whose pins changed are routed again. Repair works on the
+   new logic alone, and fill is put back.
+
+The ECO's setup and hold targets in the flow's own timing (at least +18 ps
+and +12.5 ps on the new paths) come from the flow's optimism against the
+sign-off on 1.0's worst paths (record 010-flow-against-signoff). Paths of
+release 1.0 keep their cells and, where their slack is small, their wires.
+
+12.3 Layout
+-----------
+
+The ECO's cells are shown below over the layout, by function group. The
+lane logic sits beside each lane's accumulator, above the upper row of bank
+memories, and the output buffer's count and the res_data logic at the west
+edge beside the result port.
+
+.. figure:: figures/eco_cells.png
+   :width: 100%
+
+   Cells of the release 1.1 ECO on the layout (make count-eco-figure)
