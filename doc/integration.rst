@@ -341,3 +341,40 @@ below.
 
 DRC and LVS must therefore be run again at the chip level, over the whole
 die and with the real memories merged.
+
+11 Release 1.1
+==============
+
+11.1 Changes at the boundary
+----------------------------
+
+Release 1.1 is release 1.0's layout with the candidate count added by an
+ECO (specification 12). Pins, outline, keep-outs, supply grid, clocks,
+resets and port budgets are those of release 1.0. Each result word carries
+the candidate's descriptor count in res_data[61:46] (interface 3.1), and
+the ID register reads 0x444B0402. ``make count-views`` writes release
+1.1's views into build/count/views/ and ``make count-gds`` its GDS into
+build/count/gds/, in the set of section 2.
+
+11.2 Scan chains
+----------------
+
+The 256 flops of the change are shared among the chains, and every chain
+now ends at 1,247 or 1,248 flops. They were stitched into clk segments only,
+so chain 0 still starts on the APB registers and passes its lockup latch
+once. The chains of release 1.1, with their lengths from the ECO's scan
+report and their polarity from the project's own scan shift check on the
+ECO's final netlist, are listed below.
+
+.. table:: Scan chains, release 1.1
+
+   ======  =====  =============  =========
+   Chains  Flops  Clocks         Polarity
+   ======  =====  =============  =========
+   0       1248   pclk then clk  true
+   1 - 11  1247   clk            inverting
+   ======  =====  =============  =========
+
+Chains 1 to 8 changed polarity against release 1.0, because each took an
+odd number of flops (21). The tester's expected shift data must change with
+them.
