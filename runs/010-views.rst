@@ -13,7 +13,7 @@ is in the Liberty models: their clock-to-output and clock tree arcs now
 carry the block's derates, as sign-off times the block (5% late and early on
 cells and wires, 10% on the fakeram macros, which have a typical view only).
 The views were built from the ECO stage's database drawknife.odb (sha256
-6b1fc783...) and drawknife.def (8b579602...), the same files in the ECO
+215069b9...) and drawknife.def (8b85168d...), the same files in the ECO
 folder before and after the run and in build/count/views/.
 
 1 Views
@@ -28,24 +28,25 @@ views as before. The views of release 1.1 are listed below.
    =========================  ============  ================================================
    File                       Bytes         Contents
    =========================  ============  ================================================
-   drawknife.odb              280,691,434   routed database, a copy of the ECO stage's
-   drawknife.def              154,226,027   the same layout as DEF
-   count/gds/drawknife.gds    169,618,460   1,709,061 instances of 282 cells
+   drawknife.odb              280,882,986   routed database, a copy of the ECO stage's
+   drawknife.def              154,361,621   the same layout as DEF
+   count/gds/drawknife.gds    169,850,134   1,710,603 instances of 283 cells
    drawknife.lef              114,493       697 signal pins, VDD and VSS on M8 and M9
-   drawknife_ss.lib           1,468,675     one cell, delay arcs derated
-   drawknife_ff.lib           1,467,468     the same at FF
-   drawknife_tt.lib           1,453,516     the same at TT
-   drawknife.v                10,702,403    netlist without fill and taps
-   drawknife_ss.spef          170,791,103   84,447 nets
-   drawknife_ff.spef          170,791,098   the same extraction
-   drawknife_func.sdc         325,479       with driving cells
-   drawknife_shift.sdc        335,176
+   drawknife_ss.lib           1,468,877     one cell, delay arcs derated
+   drawknife_ff.lib           1,468,507     the same at FF
+   drawknife_tt.lib           1,455,160     the same at TT
+   drawknife.v                10,712,859    netlist without fill and taps
+   drawknife_ss.spef          171,010,366   84,539 nets
+   drawknife_ff.spef          171,010,363   the same extraction
+   drawknife_func.sdc         308,881       with driving cells
+   drawknife_shift.sdc        317,932
    =========================  ============  ================================================
 
 The LEF is the same as release 1.0's, line for line, since the ECO keeps
-the outline, pins and grid. Clock slew at the register pins is 52.4 ps at
-SS, 30.1 ps at FF and 37.5 ps at TT, where the limit of 60 ps applies, in
-each case at g_lane[3].u_lane.u_accumulator.result_count[6].
+the outline, pins and grid. Clock slew at the register pins is 32.0 ps at
+TT, where the limit of 60 ps applies, and 43.5 ps at SS and 27.2 ps at FF
+(at g_lane[0].u_lane.g_write_back[1].entry_word[84] at TT and FF, and at
+g_lane[3].u_lane.u_accumulator.count[15] at SS).
 
 2 Derated models
 ================
@@ -77,10 +78,11 @@ Derates scale every arc of a path and leave its slews alone, so the ratio is
 the same at every table point as long as one factor applies along the path.
 At all three corners, every one of the 420 clock-to-output tables and the
 8 clock tree tables got a ratio of exactly 1.0500 late and 0.9500 early,
-because no output path and no clock path passes through a fakeram arc. The
-underated clock arrivals equal the model's clock tree tables at zero slew
-(clk at SS: 231.667 and 293.651 ps against 231.67 and 293.65 in the
-tables), which shows that the arrivals read are the ones the writer used.
+because no output path and no clock path passes through a fakeram arc. On
+release 1.0's layout the underated clock arrivals equal the model's clock
+tree tables at zero slew (clk at SS: 231.667 and 293.651 ps against 231.67
+and 293.65 in the tables), which shows that the arrivals read are the ones
+the writer used.
 
 3 Trial on release 1.0's layout
 ===============================
@@ -129,9 +131,9 @@ credit, and eco/count/port_compare.py compares the sessions:
 
    python3 eco/count/port_compare.py build/count/views_readback
 
-The flat session picked g_lane[1].u_lane.u_accumulator.total[31] as the
-clk reference at SS (246.1 ps early, 288.8 late) and
-g_lane[0].u_lane.g_write_back[1].entry_word[96] at FF (150.6, 174.9). The
+The flat session picked g_lane[0].u_lane.ev_word[58] as the clk reference
+at SS (246.6 ps early, 288.4 late) and
+g_lane[3].u_lane.u_tags.g_entry[28].tag_state[2] at FF (150.3, 175.3). The
 worst slack of each port group is compared below, in ps, with the
 reconvergence credit of the flat group's worst path.
 
@@ -141,28 +143,28 @@ reconvergence credit of the flat group's worst path.
    Group      Ports    Check   SS      SS      Diff.  CRPR   FF      FF      Diff.  CRPR
                                flat    model                 flat    model
    =========  =======  ======  ======  ======  =====  =====  ======  ======  =====  =====
-   desc_*     inputs   setup   38.5    38.6    +0.1   0.0    182.2   182.2   0.0    0.0
-   desc_*     inputs   hold    36.7    36.6    -0.1   0.0    17.0    16.8    -0.2   0.0
-   desc_*     outputs  setup   78.5    54.2    -24.3  23.5   200.2   193.6   -6.6   6.2
-   desc_*     outputs  hold    148.6   131.8   -16.8  16.6   66.8    60.4    -6.4   6.2
-   res_*      inputs   setup   16.3    16.4    +0.1   0.0    181.9   182.0   +0.1   0.0
-   res_*      inputs   hold    63.4    63.2    -0.2   0.0    20.7    20.6    -0.1   0.0
-   res_*      outputs  setup   130.4   115.5   -14.9  10.7   257.5   251.1   -6.4   6.2
-   res_*      outputs  hold    83.0    66.5    -16.5  16.6   35.0    28.8    -6.2   6.2
-   load_*     inputs   setup   17.3    17.3    0.0    0.0    133.4   133.4   0.0    0.0
-   load_*     inputs   hold    53.8    53.6    -0.2   0.0    21.8    21.7    -0.1   0.0
-   load_*     outputs  setup   49.4    32.4    -17.0  16.6   151.5   144.9   -6.6   6.2
-   load_*     outputs  hold    157.2   140.4   -16.8  16.6   81.4    74.9    -6.5   6.2
-   APB        inputs   setup   2050.1  2050.1  0.0    0.0    2272.5  2272.6  +0.1   0.0
-   APB        inputs   hold    28.8    28.6    -0.2   0.0    8.3     8.1     -0.2   0.0
-   APB        outputs  setup   2257.4  2251.3  -6.1   5.7    2378.0  2374.9  -3.1   2.9
-   APB        outputs  hold    125.5   120.0   -5.5   5.7    55.3    52.5    -2.8   2.9
+   desc_*     inputs   setup   35.1    35.3    +0.2   0.0    179.8   179.9   +0.1   0.0
+   desc_*     inputs   hold    37.3    37.2    -0.1   0.0    16.8    16.7    -0.1   0.0
+   desc_*     outputs  setup   74.3    56.9    -17.4  16.6   201.4   194.8   -6.6   6.2
+   desc_*     outputs  hold    155.3   131.0   -24.3  24.2   65.8    59.4    -6.4   6.2
+   res_*      inputs   setup   17.2    17.3    +0.1   0.0    172.0   172.1   +0.1   0.0
+   res_*      inputs   hold    63.8    63.6    -0.2   0.0    20.4    20.3    -0.1   0.0
+   res_*      outputs  setup   127.1   116.1   -11.0  10.7   259.6   253.2   -6.4   6.2
+   res_*      outputs  hold    83.2    66.7    -16.5  16.6   34.5    28.3    -6.2   6.2
+   load_*     inputs   setup   17.7    17.8    +0.1   0.0    133.0   133.1   +0.1   0.0
+   load_*     inputs   hold    54.5    54.3    -0.2   0.0    21.5    21.4    -0.1   0.0
+   load_*     outputs  setup   49.8    32.8    -17.0  16.6   151.1   144.5   -6.6   6.2
+   load_*     outputs  hold    157.8   141.0   -16.8  16.6   81.1    74.6    -6.5   6.2
+   APB        inputs   setup   2050.2  2050.2  0.0    0.0    2272.5  2272.5  0.0    0.0
+   APB        inputs   hold    28.9    28.7    -0.2   0.0    8.3     8.1     -0.2   0.0
+   APB        outputs  setup   2256.2  2250.2  -6.0   5.7    2377.6  2374.5  -3.1   2.9
+   APB        outputs  hold    125.6   120.1   -5.5   5.7    55.3    52.5    -2.8   2.9
    =========  =======  ======  ======  ======  =====  =====  ======  ======  =====  =====
 
 As in release 1.0, the outputs read worse through the model by the flat
-path's reconvergence credit, which the model keeps on the safe side. The
-group rows can pair different ports (the worst res_* output at SS is not
-the same port flat and through the model), so the ports were also compared
+path's reconvergence credit, which the model keeps on the safe side. A
+group row can pair different ports, since the worst port of a group need
+not be the same flat and through the model, so the ports were also compared
 one by one. The table below gives the model's slack minus the flat slack
 plus the flat path's credit, over every port that has a path.
 
@@ -172,13 +174,13 @@ plus the flat path's credit, over every port that has a path.
    Corner  Ports    Check   Ports  Min.    Max.    Largest at
    ======  =======  ======  =====  ======  ======  ==================
    SS      inputs   setup   414    -0.68   +0.14   desc_data[255]
-   SS      inputs   hold    414    -0.19   -0.10   desc_data[222]
+   SS      inputs   hold    414    -0.18   -0.09   load_data[244]
    SS      outputs  setup   105    -0.75   -0.27   desc_ready
-   SS      outputs  hold    105    -0.44   +0.18   desc_ready
+   SS      outputs  hold    105    -0.45   +0.18   desc_ready
    FF      inputs   setup   414    -0.08   +0.08   desc_valid
-   FF      inputs   hold    414    -0.14   -0.07   desc_data[190]
-   FF      outputs  setup   105    -0.44   -0.20   desc_lane_ready[3]
-   FF      outputs  hold    105    -0.26   +0.14   load_ready
+   FF      inputs   hold    414    -0.13   -0.06   desc_data[223]
+   FF      outputs  setup   105    -0.44   -0.20   desc_lane_ready[2]
+   FF      outputs  hold    105    -0.27   +0.15   load_ready
    ======  =======  ======  =====  ======  ======  ==================
 
 Every port agrees within 0.75 ps, the interpolation of the model's tables
@@ -186,7 +188,7 @@ between their load and slew points. The flat and model sessions found
 paths at the same ports for each check.
 
 The reconvergence credit at SS is larger than in release 1.0 (up to
-23.5 ps against 10.6), because the reference register that the flat
+24.2 ps against 10.6), because the reference register that the flat
 session picks now shares more of its clock path with the output
 registers. The reset ports
 were left out as in release 1.0: their one-period bound ignores clock
