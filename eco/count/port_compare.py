@@ -46,6 +46,18 @@ def port_slacks(path):
     return slacks
 
 
+OUTPUTS = {}
+
+
+def output_port(folder, corner, name):
+    # The top netlist written by the model session names each port's direction.
+    if corner not in OUTPUTS:
+        text = (folder / ("top_%s.v" % corner)).read_text()
+        OUTPUTS[corner] = {line.split()[-1].rstrip(";") for line in text.splitlines()
+                           if line.strip().startswith("output")}
+    return name.split("[")[0] in OUTPUTS[corner]
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit(__doc__)
@@ -91,18 +103,6 @@ def main():
                 worst = max(rows, key=lambda row: abs(row[0]))
                 print("%-6s %-7s %-6s %6d %+9.2f %+9.2f  %s" % (corner, direction, check, len(rows),
                       min(row[0] for row in rows), max(row[0] for row in rows), worst[1]))
-
-
-OUTPUTS = {}
-
-
-def output_port(folder, corner, name):
-    # The top netlist written by the model session names each port's direction.
-    if corner not in OUTPUTS:
-        text = (folder / ("top_%s.v" % corner)).read_text()
-        OUTPUTS[corner] = {line.split()[-1].rstrip(";") for line in text.splitlines()
-                           if line.strip().startswith("output")}
-    return name.split("[")[0] in OUTPUTS[corner]
 
 
 if __name__ == "__main__":
