@@ -13,7 +13,7 @@ is in the Liberty models: their clock-to-output and clock tree arcs now
 carry the block's derates, as sign-off times the block (5% late and early on
 cells and wires, 10% on the fakeram macros, which have a typical view only).
 The views were built from the ECO stage's database drawknife.odb (sha256
-c5790848...) and drawknife.def (058d0b27...), the same files in the ECO
+d33941d5...) and drawknife.def (423d3335...), the same files in the ECO
 folder before and after the run and in build/count/views/.
 
 1 Views
@@ -28,23 +28,23 @@ views as before. The views of release 1.1 are listed below.
    =========================  ============  ================================================
    File                       Bytes         Contents
    =========================  ============  ================================================
-   drawknife.odb              280,886,281   routed database, a copy of the ECO stage's
-   drawknife.def              154,366,799   the same layout as DEF
-   count/gds/drawknife.gds    169,862,678   1,710,666 instances of 283 cells
+   drawknife.odb              280,843,245   routed database, a copy of the ECO stage's
+   drawknife.def              154,347,069   the same layout as DEF
+   count/gds/drawknife.gds    169,798,724   1,710,496 instances of 282 cells
    drawknife.lef              114,493       697 signal pins, VDD and VSS on M8 and M9
-   drawknife_ss.lib           1,469,698     one cell, delay arcs derated
-   drawknife_ff.lib           1,467,639     the same at FF
-   drawknife_tt.lib           1,455,348     the same at TT
-   drawknife.v                10,712,859    netlist without fill and taps
-   drawknife_ss.spef          170,996,240   84,539 nets
-   drawknife_ff.spef          170,996,240   the same extraction
-   drawknife_func.sdc         330,013       with driving cells
-   drawknife_shift.sdc        339,892
+   drawknife_ss.lib           1,462,956     one cell, delay arcs derated
+   drawknife_ff.lib           1,460,871     the same at FF
+   drawknife_tt.lib           1,455,579     the same at TT
+   drawknife.v                10,710,188    netlist without fill and taps
+   drawknife_ss.spef          170,858,920   84,530 nets
+   drawknife_ff.spef          170,858,919   the same extraction
+   drawknife_func.sdc         310,055       with driving cells
+   drawknife_shift.sdc        319,152
    =========================  ============  ================================================
 
 The LEF is the same as release 1.0's, line for line, since the ECO keeps
-the outline, pins and grid. Clock slew at the register pins is 32.0 ps at
-TT, where the limit of 60 ps applies, and 43.5 ps at SS and 27.2 ps at FF
+the outline, pins and grid. Clock slew at the register pins is 32.1 ps at
+TT, where the limit of 60 ps applies, and 43.6 ps at SS and 27.2 ps at FF
 (at g_lane[0].u_lane.g_write_back[1].entry_word[84] at TT and FF, and at
 g_lane[3].u_lane.u_accumulator.count[15] at SS).
 
@@ -131,9 +131,9 @@ credit, and eco/count/port_compare.py compares the sessions:
 
    python3 eco/count/port_compare.py build/count/views_readback
 
-The flat session picked g_lane[2].u_lane.g_write_back[3].entry_word[9] as
-the clk reference at SS (247.4 ps early, 287.7 late) and
-g_lane[0].u_lane.g_write_back[0].entry_word[82] at FF (150.8, 174.9). The
+The flat session picked g_lane[0].u_lane.ev_word[142] as the clk
+reference at SS (246.7 ps early, 288.3 late) and
+g_lane[1].u_lane.c_cost_index[4] at FF (150.5, 175.2). The
 worst slack of each port group is compared below, in ps, with the
 reconvergence credit of the flat group's worst path.
 
@@ -143,30 +143,30 @@ reconvergence credit of the flat group's worst path.
    Group      Ports    Check   SS      SS      Diff.  CRPR   FF      FF      Diff.  CRPR
                                flat    model                 flat    model
    =========  =======  ======  ======  ======  =====  =====  ======  ======  =====  =====
-   desc_*     inputs   setup   36.9    37.0    +0.1   0.0    180.7   180.7   0.0    0.0
-   desc_*     inputs   hold    37.0    36.9    -0.1   0.0    16.5    16.4    -0.1   0.0
-   desc_*     outputs  setup   66.5    55.1    -11.4  10.7   200.6   194.0   -6.6   6.2
-   desc_*     outputs  hold    142.4   131.6   -10.8  10.7   66.2    59.7    -6.5   6.2
-   res_*      inputs   setup   18.1    18.2    +0.1   0.0    171.8   171.8   0.0    0.0
-   res_*      inputs   hold    63.5    63.3    -0.2   0.0    20.1    20.0    -0.1   0.0
-   res_*      outputs  setup   131.9   116.8   -15.1  10.7   259.2   252.8   -6.4   6.2
-   res_*      outputs  hold    79.1    68.6    -10.5  10.7   35.5    29.3    -6.2   6.2
-   load_*     inputs   setup   18.5    18.5    0.0    0.0    133.4   133.4   0.0    0.0
-   load_*     inputs   hold    54.9    54.8    -0.1   0.0    21.9    21.8    -0.1   0.0
-   load_*     outputs  setup   43.1    32.2    -10.9  10.7   150.8   144.2   -6.6   6.2
-   load_*     outputs  hold    153.9   143.1   -10.8  10.7   82.2    75.7    -6.5   6.2
-   APB        inputs   setup   2050.4  2050.5  +0.1   0.0    2272.6  2272.7  +0.1   0.0
-   APB        inputs   hold    28.9    28.7    -0.2   0.0    8.3     8.1     -0.2   0.0
-   APB        outputs  setup   2256.2  2250.2  -6.0   5.7    2377.6  2374.5  -3.1   2.9
-   APB        outputs  hold    125.6   120.1   -5.5   5.7    55.3    52.5    -2.8   2.9
+   desc_*     inputs   setup   39.1    39.2    +0.1   0.0    181.9   182.0   +0.1   0.0
+   desc_*     inputs   hold    37.4    37.3    -0.1   0.0    16.6    16.5    -0.1   0.0
+   desc_*     outputs  setup   71.6    54.2    -17.4  16.6   199.5   192.9   -6.6   6.2
+   desc_*     outputs  hold    156.3   132.0   -24.3  24.2   66.5    60.0    -6.5   6.2
+   res_*      inputs   setup   14.8    15.0    +0.2   0.0    177.4   177.4   0.0    0.0
+   res_*      inputs   hold    65.1    64.9    -0.2   0.0    22.8    22.7    -0.1   0.0
+   res_*      outputs  setup   126.2   115.2   -11.0  10.7   261.0   254.6   -6.4   6.2
+   res_*      outputs  hold    79.1    62.7    -16.4  16.6   32.1    25.9    -6.2   6.2
+   load_*     inputs   setup   17.8    17.9    +0.1   0.0    133.1   133.1   0.0    0.0
+   load_*     inputs   hold    54.4    54.2    -0.2   0.0    21.6    21.5    -0.1   0.0
+   load_*     outputs  setup   49.9    32.9    -17.0  16.6   151.3   144.6   -6.7   6.2
+   load_*     outputs  hold    157.8   141.1   -16.7  16.6   81.1    74.7    -6.4   6.2
+   APB        inputs   setup   2050.3  2050.3  0.0    0.0    2272.5  2272.6  +0.1   0.0
+   APB        inputs   hold    28.8    28.6    -0.2   0.0    8.2     8.1     -0.1   0.0
+   APB        outputs  setup   2257.5  2251.5  -6.0   5.7    2378.1  2375.0  -3.1   2.9
+   APB        outputs  hold    125.7   120.1   -5.6   5.7    55.3    52.5    -2.8   2.9
    =========  =======  ======  ======  ======  =====  =====  ======  ======  =====  =====
 
 As in release 1.0, the outputs read worse through the model by the flat
 path's reconvergence credit, which the model keeps on the safe side. A
 group row can pair different ports, since the worst port of a group need
-not be the same flat and through the model (res_* setup at SS reads
-15.1 ps worse against a credit of 10.7 ps), so the ports were also compared
-one by one. The table below gives the model's slack minus the flat slack
+not be the same flat and through the model (the rows differ from the
+credit by up to 0.8 ps, desc_* outputs at SS), so the ports were also
+compared one by one. The table below gives the model's slack minus the flat slack
 plus the flat path's credit, over every port that has a path.
 
 .. table:: Model against flat, port by port, credit counted (ps)
@@ -174,23 +174,25 @@ plus the flat path's credit, over every port that has a path.
    ======  =======  ======  =====  ======  ======  ==================
    Corner  Ports    Check   Ports  Min.    Max.    Largest at
    ======  =======  ======  =====  ======  ======  ==================
-   SS      inputs   setup   414    -0.68   +0.15   desc_data[255]
-   SS      inputs   hold    414    -0.18   -0.09   desc_data[98]
+   SS      inputs   setup   414    -0.69   +0.15   desc_data[255]
+   SS      inputs   hold    414    -0.18   -0.09   res_ready
    SS      outputs  setup   105    -0.75   -0.27   desc_ready
-   SS      outputs  hold    105    -0.45   +0.18   desc_ready
-   FF      inputs   setup   414    -0.08   +0.08   desc_valid
-   FF      inputs   hold    414    -0.13   -0.06   desc_data[190]
-   FF      outputs  setup   105    -0.45   -0.20   desc_lane_ready[2]
-   FF      outputs  hold    105    -0.27   +0.15   desc_ready
+   SS      outputs  hold    105    -0.44   +0.17   desc_ready
+   FF      inputs   setup   414    -0.08   +0.08   desc_data[191]
+   FF      inputs   hold    414    -0.13   -0.07   load_data[243]
+   FF      outputs  setup   105    -0.45   -0.20   desc_lane_ready[3]
+   FF      outputs  hold    105    -0.26   +0.15   desc_ready
    ======  =======  ======  =====  ======  ======  ==================
 
 Every port agrees within 0.75 ps, the interpolation of the model's tables
 between their load and slew points. The flat and model sessions found
 paths at the same ports for each check.
 
-The reset ports were left out as in release 1.0: their one-period bound
-ignores clock latency, which the models' setup arcs hold (SS: 653.0 ps
-through the model against 588.8 flat).
+The credit reaches 24.2 ps at SS, against 10.6 ps in release 1.0,
+since it follows the reference register that the flat session picks for
+the budgets. The reset ports were left out as in release 1.0: their
+one-period bound ignores clock latency, which the models' setup arcs hold
+(SS: 653.0 ps through the model against 588.8 flat).
 
 5 Not checked
 =============
