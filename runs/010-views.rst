@@ -12,9 +12,10 @@ the ECO layout by ``make count-views`` (with ``count-gds``). The one change
 is in the Liberty models: their clock-to-output and clock tree arcs now
 carry the block's derates, as sign-off times the block (5% late and early on
 cells and wires, 10% on the fakeram macros, which have a typical view only).
-The views were built from the ECO stage's database drawknife.odb (sha256
-d33941d5...) and drawknife.def (423d3335...), the same files in the ECO
-folder before and after the run and in build/count/views/.
+The views and figures below are those of the release. They were written
+by the release run, in a clean clone of commit e96d923, from that run's ECO
+stage: drawknife.odb (sha256 215069b9...) and drawknife.def (8b85168d...),
+the same files in the ECO folder and in build/count/views/.
 
 1 Views
 =======
@@ -28,23 +29,44 @@ views as before. The views of release 1.1 are listed below.
    =========================  ============  ================================================
    File                       Bytes         Contents
    =========================  ============  ================================================
-   drawknife.odb              280,843,245   routed database, a copy of the ECO stage's
-   drawknife.def              154,347,069   the same layout as DEF
-   count/gds/drawknife.gds    169,798,724   1,710,496 instances of 282 cells
+   drawknife.odb              280,882,986   routed database, a copy of the ECO stage's
+   drawknife.def              154,361,621   the same layout as DEF
+   count/gds/drawknife.gds    169,850,134   1,710,603 instances of 283 cells
    drawknife.lef              114,493       697 signal pins, VDD and VSS on M8 and M9
-   drawknife_ss.lib           1,462,956     one cell, delay arcs derated
-   drawknife_ff.lib           1,460,871     the same at FF
-   drawknife_tt.lib           1,455,579     the same at TT
-   drawknife.v                10,710,188    netlist without fill and taps
-   drawknife_ss.spef          170,858,920   84,530 nets
-   drawknife_ff.spef          170,858,919   the same extraction
-   drawknife_func.sdc         310,055       with driving cells
-   drawknife_shift.sdc        319,152
+   drawknife_ss.lib           1,468,877     one cell, delay arcs derated
+   drawknife_ff.lib           1,468,507     the same at FF
+   drawknife_tt.lib           1,455,160     the same at TT
+   drawknife.v                10,712,859    netlist without fill and taps
+   drawknife_ss.spef          171,010,366   84,539 nets
+   drawknife_ff.spef          171,010,363   the same extraction
+   drawknife_func.sdc         308,881       with driving cells
+   drawknife_shift.sdc        317,932
    =========================  ============  ================================================
 
-The LEF is the same as release 1.0's, line for line, since the ECO keeps
-the outline, pins and grid. Clock slew at the register pins is 32.1 ps at
-TT, where the limit of 60 ps applies, and 43.6 ps at SS and 27.2 ps at FF
+The SHA-256 of each released file is given below.
+
+.. table:: SHA-256 of the release 1.1 views
+
+   =========================  ================================================================
+   File                       SHA-256
+   =========================  ================================================================
+   drawknife.odb              215069b960e69c9f8709f561539289e97e611f50f4263e155f5636a2e23c59d7
+   drawknife.def              8b85168de9f1f581708b54adbec85cfcb0d81f24ea4b9be49b686f251d7957dc
+   count/gds/drawknife.gds    e51eb1c43969bd749f87c7678c69ce5572026c72dc09cc349eda180ca9ea4277
+   drawknife.lef              4cd6d19828b12bd439580454c1fe5b87658c1668e8bdabc4cc89bd5c2d7d06e2
+   drawknife_ss.lib           69642eda015de265306f4ee6ab20cdd1e687522ae73f2c26a4ae02aa5ab9b998
+   drawknife_ff.lib           3608023feea8bede0869489be488b7559fb5973fba75bbe382b55108f56adbac
+   drawknife_tt.lib           711d8def849b1adfa63e892350dca8a41e2364ebb3140fa173660b2b30fc4efe
+   drawknife.v                c9d53394e0ce78c859601493dbd138f248ee6e54abe9707ebd936fd0fda898f7
+   drawknife_ss.spef          22243f73cff5ff675791812ced2b40da93eda55d3fff4b3919bdce369f7bea2b
+   drawknife_ff.spef          18b0085bfdb7757888ed59c1a3279e8be7a561452ec528fec71cd01b5f928610
+   drawknife_func.sdc         ccb6f03e85776fb713c18813ec191b2ed5e47665ac311c571b4afef0adb3c683
+   drawknife_shift.sdc        6a2561975995e42770f3047b16b6912fc6463657fba50fffbd665e8b280d2fe6
+   =========================  ================================================================
+
+The LEF is the same as release 1.0's, byte for byte, since the ECO keeps
+the outline, pins and grid. Clock slew at the register pins is 32.0 ps at
+TT, where the limit of 60 ps applies, and 43.5 ps at SS and 27.2 ps at FF
 (at g_lane[0].u_lane.g_write_back[1].entry_word[84] at TT and FF, and at
 g_lane[3].u_lane.u_accumulator.count[15] at SS).
 
@@ -129,11 +151,13 @@ credit, and eco/count/port_compare.py compares the sessions:
 
 ::
 
-   python3 eco/count/port_compare.py build/count/views_readback
+   python3 eco/count/port_compare.py build/count/views_readback_release
 
-The flat session picked g_lane[0].u_lane.ev_word[142] as the clk
-reference at SS (246.7 ps early, 288.3 late) and
-g_lane[1].u_lane.c_cost_index[4] at FF (150.5, 175.2). The
+The sessions read the released views and ran on 4 threads. The read-back
+scripts are those of commit e96d923, but for the order of the functions in
+port_compare.py. The flat session picked g_lane[0].u_lane.ev_word[58] as the
+clk reference at SS (246.6 ps early, 288.4 late) and
+g_lane[3].u_lane.u_tags.g_entry[28].tag_state[2] at FF (150.3, 175.3). The
 worst slack of each port group is compared below, in ps, with the
 reconvergence credit of the flat group's worst path.
 
@@ -143,22 +167,22 @@ reconvergence credit of the flat group's worst path.
    Group      Ports    Check   SS      SS      Diff.  CRPR   FF      FF      Diff.  CRPR
                                flat    model                 flat    model
    =========  =======  ======  ======  ======  =====  =====  ======  ======  =====  =====
-   desc_*     inputs   setup   39.1    39.2    +0.1   0.0    181.9   182.0   +0.1   0.0
-   desc_*     inputs   hold    37.4    37.3    -0.1   0.0    16.6    16.5    -0.1   0.0
-   desc_*     outputs  setup   71.6    54.2    -17.4  16.6   199.5   192.9   -6.6   6.2
-   desc_*     outputs  hold    156.3   132.0   -24.3  24.2   66.5    60.0    -6.5   6.2
-   res_*      inputs   setup   14.8    15.0    +0.2   0.0    177.4   177.4   0.0    0.0
-   res_*      inputs   hold    65.1    64.9    -0.2   0.0    22.8    22.7    -0.1   0.0
-   res_*      outputs  setup   126.2   115.2   -11.0  10.7   261.0   254.6   -6.4   6.2
-   res_*      outputs  hold    79.1    62.7    -16.4  16.6   32.1    25.9    -6.2   6.2
-   load_*     inputs   setup   17.8    17.9    +0.1   0.0    133.1   133.1   0.0    0.0
-   load_*     inputs   hold    54.4    54.2    -0.2   0.0    21.6    21.5    -0.1   0.0
-   load_*     outputs  setup   49.9    32.9    -17.0  16.6   151.3   144.6   -6.7   6.2
-   load_*     outputs  hold    157.8   141.1   -16.7  16.6   81.1    74.7    -6.4   6.2
-   APB        inputs   setup   2050.3  2050.3  0.0    0.0    2272.5  2272.6  +0.1   0.0
-   APB        inputs   hold    28.8    28.6    -0.2   0.0    8.2     8.1     -0.1   0.0
-   APB        outputs  setup   2257.5  2251.5  -6.0   5.7    2378.1  2375.0  -3.1   2.9
-   APB        outputs  hold    125.7   120.1   -5.6   5.7    55.3    52.5    -2.8   2.9
+   desc_*     inputs   setup   35.1    35.3    +0.2   0.0    179.8   179.9   +0.1   0.0
+   desc_*     inputs   hold    37.3    37.2    -0.1   0.0    16.8    16.7    -0.1   0.0
+   desc_*     outputs  setup   74.3    56.9    -17.4  16.6   201.4   194.8   -6.6   6.2
+   desc_*     outputs  hold    155.3   131.0   -24.3  24.2   65.8    59.4    -6.4   6.2
+   res_*      inputs   setup   17.2    17.3    +0.1   0.0    172.0   172.1   +0.1   0.0
+   res_*      inputs   hold    63.8    63.6    -0.2   0.0    20.4    20.3    -0.1   0.0
+   res_*      outputs  setup   127.1   116.1   -11.0  10.7   259.6   253.2   -6.4   6.2
+   res_*      outputs  hold    83.2    66.7    -16.5  16.6   34.5    28.3    -6.2   6.2
+   load_*     inputs   setup   17.7    17.8    +0.1   0.0    133.0   133.1   +0.1   0.0
+   load_*     inputs   hold    54.5    54.3    -0.2   0.0    21.5    21.4    -0.1   0.0
+   load_*     outputs  setup   49.8    32.8    -17.0  16.6   151.1   144.5   -6.6   6.2
+   load_*     outputs  hold    157.8   141.0   -16.8  16.6   81.1    74.6    -6.5   6.2
+   APB        inputs   setup   2050.2  2050.2  0.0    0.0    2272.5  2272.5  0.0    0.0
+   APB        inputs   hold    28.9    28.7    -0.2   0.0    8.3     8.1     -0.2   0.0
+   APB        outputs  setup   2256.2  2250.2  -6.0   5.7    2377.6  2374.5  -3.1   2.9
+   APB        outputs  hold    125.6   120.1   -5.5   5.7    55.3    52.5    -2.8   2.9
    =========  =======  ======  ======  ======  =====  =====  ======  ======  =====  =====
 
 As in release 1.0, the outputs read worse through the model by the flat
@@ -174,14 +198,14 @@ plus the flat path's credit, over every port that has a path.
    ======  =======  ======  =====  ======  ======  ==================
    Corner  Ports    Check   Ports  Min.    Max.    Largest at
    ======  =======  ======  =====  ======  ======  ==================
-   SS      inputs   setup   414    -0.69   +0.15   desc_data[255]
-   SS      inputs   hold    414    -0.18   -0.09   res_ready
+   SS      inputs   setup   414    -0.68   +0.14   desc_data[255]
+   SS      inputs   hold    414    -0.18   -0.09   load_data[244]
    SS      outputs  setup   105    -0.75   -0.27   desc_ready
-   SS      outputs  hold    105    -0.44   +0.17   desc_ready
-   FF      inputs   setup   414    -0.08   +0.08   desc_data[191]
-   FF      inputs   hold    414    -0.13   -0.07   load_data[243]
-   FF      outputs  setup   105    -0.45   -0.20   desc_lane_ready[3]
-   FF      outputs  hold    105    -0.26   +0.15   desc_ready
+   SS      outputs  hold    105    -0.45   +0.18   desc_ready
+   FF      inputs   setup   414    -0.08   +0.08   desc_valid
+   FF      inputs   hold    414    -0.13   -0.06   desc_data[223]
+   FF      outputs  setup   105    -0.44   -0.20   desc_lane_ready[2]
+   FF      outputs  hold    105    -0.27   +0.15   load_ready
    ======  =======  ======  =====  ======  ======  ==================
 
 Every port agrees within 0.75 ps, the interpolation of the model's tables
@@ -193,6 +217,13 @@ since it follows the reference register that the flat session picks for
 the budgets. The reset ports were left out as in release 1.0: their
 one-period bound ignores clock latency, which the models' setup arcs hold
 (SS: 653.0 ps through the model against 588.8 flat).
+
+An earlier read-back, on a development database of the ECO stage
+(drawknife.odb d33941d5..., drawknife.def 423d3335..., 84,530 nets),
+agreed within the same bounds: every port within 0.75 ps with the credit
+counted, a credit of up to 24.2 ps at SS, and the same reset figures. Its
+group slacks differ from the release's by up to 5.4 ps (res_* inputs setup
+at FF), as the layouts differ.
 
 5 Not checked
 =============
