@@ -169,3 +169,21 @@ count-equiv: $(COUNT_ECO)/drawknife.def
 	    $(LAYOUT) flow/equiv_netlist.tcl > $(COUNT_EQUIV)/synth_netlist.log 2>&1 || { tail -20 $(COUNT_EQUIV)/synth_netlist.log; exit 1; }
 	cp -r $(COUNT)/synth/stages $(COUNT_EQUIV)/in/stages
 	$(call equiv_check,$(realpath $(COUNT))/equiv,$(COUNT_RTL))
+
+# --------------------------------------------------------------------------
+# Pictures of release 1.1
+# --------------------------------------------------------------------------
+
+.PHONY: count-layout-figure
+
+# The README's picture, as make layout_figure draws release 1.0's. Cells
+# of the ECO carry no unit in their names and take the unit of the cells
+# around them.
+count-layout-figure: $(COUNT)/eco/drawknife.def flow/units.tcl flow/unit_table.tcl flow/unit_image.py
+	@mkdir -p doc/figures
+	IMAGE_DEF=$< IMAGE_TABLE=$(COUNT)/eco/cell_units.txt openroad -exit -no_splash -threads 4 \
+	    flow/unit_table.tcl > $(COUNT)/eco/cell_units.log 2>&1 || { tail -20 $(COUNT)/eco/cell_units.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/unit_image.py -rd table=$(COUNT)/eco/cell_units.txt \
+	    -rd out_file=doc/figures/layout_count.png > $(COUNT)/eco/layout_figure.log 2>&1 \
+	    || { tail -20 $(COUNT)/eco/layout_figure.log; exit 1; }
+	@grep 'unit_image.py:' $(COUNT)/eco/layout_figure.log
