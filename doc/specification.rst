@@ -645,3 +645,42 @@ edge beside the result port.
    :width: 100%
 
    Cells of the release 1.1 ECO on the layout (make count-eco-figure)
+
+12.4 Verification
+-----------------
+
+The model, the vectors and the testbench of release 1.1 are patches in
+eco/count/ beside the RTL patch. The testbench compares every result word,
+count included, with the patched model's, in every run, on the RTL and on
+both netlists. Four cases written from interface 3.1 are added to the
+limits and core_reset runs (tests/cases, section 4 of its README): a
+candidate of more than 65,535 descriptors on every lane, candidates with
+empty slots between their descriptors, candidates with every flag, and
+core resets inside a candidate and during a stall, each followed by a
+one-descriptor candidate and a result taken in the first cycle that the
+result port can give one. The ID register is read in the first APB access
+after each reset.
+
+The planted faults of release 1.1 and the run or check that catches each
+are listed below.
+
+.. table:: Planted faults of release 1.1
+
+   ==================  ================================================  ===========================
+   Fault               Change                                            Caught by
+   ==================  ================================================  ===========================
+   count_stage_clock   the running count clocked from stage A's gate     testbench run ``core_reset``
+                       (design review EC-2)
+   count_wraps         the count wraps at 65,536 instead of saturating   testbench run ``limits``
+   ev_forward,         the faults of section 11.2, on the patched        as in section 11.2
+   ev_parity,          sources and the ECO layout
+   load_in_candidate,
+   loop_multicycle,
+   lockup_open,
+   valid_reset
+   ==================  ================================================  ===========================
+
+Count bits 7 to 15 reach only three of the eight output-buffer entries in
+the testbench, so a fault in those bits of the other five entries would
+not be seen. Covering every entry would double the limits run's time at
+gate level.
