@@ -27,6 +27,8 @@ and fill; area is the standard-cell area in um2.
    007   3d3dace   sign-off        +14.4   0.0    +8.3    0         0      78,882  12,044  006-signoff-pass.rst
    008   d7b25d7   sign-off        +3.2    0.0    +8.4    0         0      79,739  12,110  008-head-signoff.rst
    009   5638d9c   release         +3.2    0.0    +8.4    0         0      79,739  12,110  009-release.rst
+   010   897e391   sign-off slack  +3.2    0.0    +8.4    --        --     79,739  --      010-flow-against-signoff.rst
+   011   e96d923   ECO, routed     +11.0   0.0    +8.3    --        0      80,916  --      011-count-eco.rst
    ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
 
 Run 002 is the placement before setup repair, and run 003 the same
@@ -45,3 +47,9 @@ in 008-views.rst.
 Run 009 is release 1.0: the whole flow and sign-off of commit 5638d9c from
 a clean checkout, with the release bars and the planted faults. It rebuilt
 run 008's layout unchanged and compared its figures with runs/signoff.csv.
+
+Run 010 is the sign-off's timing of release 1.0's layout alone, against the
+flow's own timing of the same database, which gave the ECO stage its
+targets. Run 011 is release 1.1's ECO stage on release 1.0's routed
+database; its slacks are the flow's own.
+
