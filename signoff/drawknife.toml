@@ -208,7 +208,10 @@ sources.VSS = [
 # --------------------------------------------------------------------------
 
 # The reset fault needs no rebuild: the reset check simulates the RTL
-# itself, and its netlist parts read the unchanged build.
+# itself, and its netlist parts read the unchanged build. The build holds
+# more than 3 GB with release 1.1, so a fault's copy takes large built
+# files only where needs names them: the own checks read the final layout
+# and the synthesized netlist.
 
 [[fault]]
 patch   = "tests/cases/faults/ev_forward.patch"
@@ -226,14 +229,17 @@ fails   = "bench:run/test=loads"
 patch   = "tests/cases/faults/loop_multicycle.patch"
 command = "make check-loop"
 says    = "a path exception matches a loop path"
+needs   = ["build/eco/drawknife.odb"]
 
 [[fault]]
 name    = "lockup_open"
 build   = "make --no-print-directory --eval 'lockup_open: ; $(LAYOUT) tests/cases/faults/lockup_open.tcl' lockup_open"
 command = "make check-scan"
 says    = "chain 0: cycle"
+needs   = ["build/eco/drawknife.odb"]
 
 [[fault]]
 patch   = "tests/cases/faults/valid_reset.patch"
 command = "make check-reset"
 says    = "samples of control outputs unknown"
+needs   = ["build/eco/drawknife.odb", "build/synth/drawknife.v"]

@@ -290,21 +290,25 @@ patch   = "tests/cases/faults/count_wraps.patch"
 fails   = "bench:run/test=limits"
 
 # The three faults of 1.0's own checks, on the ECO layout and the patched
-# sources. The lockup fault cuts the latch in the ECO database.
+# sources. The lockup fault cuts the latch in the ECO database. A fault's
+# copy of the build takes large built files only where needs names them.
 
 [[fault]]
 patch   = "tests/cases/faults/loop_multicycle.patch"
 command = "make count-check-loop"
 says    = "a path exception matches a loop path"
+needs   = ["build/count/eco/drawknife.odb"]
 
 [[fault]]
 name    = "lockup_open"
 build   = "make --no-print-directory --eval 'lockup_open: ; LOCKUP_DB=build/count/eco/drawknife.odb $(LAYOUT) tests/cases/faults/lockup_open.tcl' lockup_open"
 command = "make count-check-scan"
 says    = "chain 0: cycle"
+needs   = ["build/count/eco/drawknife.odb"]
 
 [[fault]]
 patch   = "tests/cases/faults/valid_reset.patch"
 build   = "make count-sources"
 command = "make count-check-reset"
 says    = "samples of control outputs unknown"
+needs   = ["build/count/eco/drawknife.odb", "build/count/synth/drawknife.v"]
