@@ -301,7 +301,7 @@ COUNT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # Release 1.0's layout is rebuilt, the 1.1 ECO applied to it, and both are
 # signed off one after the other, each followed by the own checks. Every
 # step runs even when one before it failed.
-signoff: gds views count-gds count-views
+signoff: gds views count-cases count-gds count-views
 	@status=0; \
 	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
