@@ -221,7 +221,8 @@ check:
 SIGNOFF      := signoff run signoff/drawknife.toml -j 8
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_BENCH     := count-synth test-model test-vectors test-function count-test-model count-test-vectors test-count-function
-CI_LAYOUT    := test-flow test-floorplan test-early test-route test-equiv test-count-eco test-count-route test-count-equiv
+CI_LAYOUT    := test-flow test-floorplan test-early test-route test-equiv test-count-eco test-count-floorplan \
+                test-count-route test-count-equiv
 CI_CHECKS    := $(CI_BENCH) $(CI_LAYOUT)
 
 # The bench group and the layout group run side by side, each check after
@@ -282,6 +283,9 @@ test-count-function: count-sources count-cases
 	signoff run signoff/drawknife_count.toml -j 8 --only $(CI_FUNCTION) --out $(BUILD)/signoff/count-function
 
 test-count-eco: count-eco
+
+test-count-floorplan: count-eco
+	$(MAKE) --no-print-directory count-check
 
 test-count-route: count-eco
 	@awk -f checks/routed_layout.awk $(COUNT)/eco/routing.rpt $(COUNT)/eco/scenes.rpt

@@ -243,7 +243,8 @@ The table below lists the findings of all four readings.
        only at the tail of each chain's clk segment, so every chain ends
        at 1,247 or 1,248 flops. New lengths and polarities are given in
        the integration notes (6.1).
-     - placed-design check and scan shift simulation on the ECO layout
+     - placed-design check (make count-check, in CI) and scan shift
+       simulation (make count-check-scan) on the ECO layout
    * - EC-2
      - The nearest clock leaf can be a gated clock. A running count on
        stage A's gate misses its clear after a one-descriptor candidate

@@ -78,6 +78,12 @@ COUNT_CHECKS = FINAL_DB=$(COUNT)/eco/drawknife.odb RTL_DIR=$(COUNT_SRC)/rtl \
 count-check-own count-check-scan count-check-reset count-check-loop count-check-layout-figures:
 	@$(MAKE) --no-print-directory $(patsubst count-%,%,$@) $(COUNT_CHECKS)
 
+# The placed-design check of make check, on the ECO layout: chains from
+# scan_in to scan_out within one flop of each other, with every scan flop.
+.PHONY: count-check
+count-check: $(COUNT)/eco/drawknife.def
+	CHECK_STAGE=place CHECK_DEF=$< $(LAYOUT) flow/check_floorplan.tcl
+
 # --------------------------------------------------------------------------
 # Views
 # --------------------------------------------------------------------------
