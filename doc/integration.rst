@@ -354,7 +354,18 @@ resets and port budgets are those of release 1.0. Each result word carries
 the candidate's descriptor count in res_data[61:46] (interface 3.1), and
 the ID register reads 0x444B0402. ``make count-views`` writes release
 1.1's views into build/count/views/ and ``make count-gds`` its GDS into
-build/count/gds/, in the set of section 2.
+build/count/gds/, in the set of section 2. Release 1.1 is not signed off:
+its sign-off fails the slew limit on 33 scan-enable pins (run 012).
+
+The Liberty views of release 1.1 carry the block's derates in every delay
+arc (5% early and late on cells and wires, 10% on the memories' arcs), as
+the sign-off times the block. The SoC must therefore time the drawknife
+instance with a cell derate of 1.0, early and late, set on its library
+cell after the design-wide derates, while it derates its own cells and
+wires as usual. Derated twice, the block's outputs read about 5% of their
+path pessimistic (24.9 ps on load_ready at SS). The views were read back
+once against flat timing of the released layout and agree within 0.75 ps
+at every port (runs/010-views.rst).
 
 11.2 Scan chains
 ----------------

@@ -183,14 +183,14 @@ cumulative frequency of symbols 0 to i.
 
 .. table:: AV1 context word
 
-   =========  ==========  ====================================================
-   Bits       Field       Meaning
-   =========  ==========  ====================================================
-   15i+14:15i icdf[i]     inverse CDF entry i, for i = 0 to 14
-   230:225    count       adaptation counter, 0 to 32
-   234:231    symbols-1   alphabet size N minus 1
-   255:235    --          kept, not used
-   =========  ==========  ====================================================
+   ==========  ==========  ====================================================
+   Bits        Field       Meaning
+   ==========  ==========  ====================================================
+   15i+14:15i  icdf[i]     inverse CDF entry i, for i = 0 to 14
+   230:225     count       adaptation counter, 0 to 32
+   234:231     symbols-1   alphabet size N minus 1
+   255:235     --          kept, not used
+   ==========  ==========  ====================================================
 
 Entries icdf[N-1] to icdf[14] should be loaded as 0. An HEVC word holds four
 7-bit context states: state f in bits 7f+6:7f, with pStateIdx in bits 6:1

@@ -29,6 +29,7 @@ and fill; area is the standard-cell area in um2.
    009   5638d9c   release         +3.2    0.0    +8.4    0         0      79,739  12,110  009-release.rst
    010   897e391   sign-off slack  +3.2    0.0    +8.4    --        --     79,739  --      010-flow-against-signoff.rst
    011   e96d923   ECO, routed     +11.0   0.0    +8.3    --        0      80,916  --      011-count-eco.rst
+   012   1749b5b   sign-off, 1.1   +3.4    0.0    +7.7    --        0      80,916  12,303  012-release-1.1.rst
    ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
 
 Run 002 is the placement before setup repair, and run 003 the same
@@ -52,4 +53,9 @@ Run 010 is the sign-off's timing of release 1.0's layout alone, against the
 flow's own timing of the same database, which gave the ECO stage its
 targets. Run 011 is release 1.1's ECO stage on release 1.0's routed
 database; its slacks are the flow's own.
+
+Run 012 rebuilt both layouts in a clean clone of e96d923. Its release 1.0
+sign-off passed every check but the planted faults (fixed in c778224), and
+its release 1.1 sign-off at 1749b5b, on the same layouts, failed electrical
+(run 012's record).
 
