@@ -289,6 +289,7 @@ test-count-floorplan: count-eco
 
 test-count-route: count-eco
 	@awk -f checks/routed_layout.awk $(COUNT)/eco/routing.rpt $(COUNT)/eco/scenes.rpt
+	@awk -f checks/scan_enable.awk $(COUNT)/eco/scan_enable.rpt
 
 test-count-equiv: count-eco
 	$(MAKE) --no-print-directory count-equiv

@@ -11,7 +11,9 @@ proc route_guard_options {nets} {
 
 # laypnr's repair prices area against period over the whole block, and
 # stops on the new logic's paths once a buffer costs more than it gains;
-# a higher price of period lets it go on.
-proc set_repair_price {} {
-    set_opt_config -area_per_period 20
+# a higher price of period lets it go on. It also goes by the worst end,
+# which in the ECO is a held 1.0 path that it may not change, so it is
+# told to close the other ends within reach.
+proc set_repair_policy {} {
+    set_opt_config -area_per_period 20 -close_reachable 1
 }

@@ -129,7 +129,7 @@ $(COUNT)/views/drawknife_ff.lib: $(COUNT)/views/inputs.stamp
 # routed again.
 COUNT_ECO      := $(COUNT)/eco
 COUNT_HOOKS    := tools/count_hooks.tcl
-COUNT_LAYOUT   := eco/count/layout.tcl eco/count/cones.py flow/scan_swap.tcl $(COUNT_HOOKS)
+COUNT_LAYOUT   := eco/count/layout.tcl eco/count/scan_enable_slew.tcl eco/count/cones.py flow/scan_swap.tcl $(COUNT_HOOKS)
 
 .PHONY: count-eco count-eco-figure
 
@@ -143,7 +143,7 @@ $(COUNT_ECO)/drawknife.def: $(COUNT_ECO)/inputs.stamp
 	    $(FLOW_HOME)/platforms/asap7 $(@D) > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; exit 1; }
 	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(@D) COUNT_CONES=$(@D)/cones.tcl COUNT_HOOKS=$(COUNT_HOOKS) \
 	    $(STAGE) $(LAYOUT) eco/count/layout.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; exit 1; }
-	@cat $(@D)/routing.rpt $(@D)/scenes.rpt $(@D)/scan_chains.rpt
+	@cat $(@D)/routing.rpt $(@D)/scenes.rpt $(@D)/scan_chains.rpt $(@D)/timing_round.rpt $(@D)/scan_enable.rpt
 	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
 
 # The ECO's cells on the layout, coloured by function group; the committed
