@@ -17,7 +17,9 @@ three cases (R2-1 to R2-3), and a third reading, of the implementation at
 its first signed-off layout, added six (R3-1 to R3-6). A fourth reading, of
 the release 1.1 change (the candidate count, made as a functional ECO on
 release 1.0's routed database), added seven (EC-1 to EC-4 and R4-1 to
-R4-3). Every finding is listed below with its failing
+R4-3). The sign-off of the first ECO layout (run 012) and the ECO runs
+after it added three more on the ECO's method (EC-5 to EC-7). Every
+finding is listed below with its failing
 case, its severity, the fix now in the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their plusargs
 (``+test=NAME``); layout runs by their record in runs/.
@@ -25,7 +27,7 @@ or layout run that covers it. Testbench runs are named by their plusargs
 2 Findings
 ==========
 
-The table below lists the findings of all four readings.
+The table below lists the findings of all four readings and of the ECO runs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -298,3 +300,45 @@ The table below lists the findings of all four readings.
      - Each lost lane-cycle is classified from the bench's trace, on
        release 1.0 and on release 1.1.
      - run ``workload``; record 010-lost-cycles
+   * - EC-5
+     - New flops joined the nearest 1.0 scan_en nets up to 32 loads each,
+       and 29 of them landed on a net that a 1.0 repair inverter (INVx1)
+       drove for 4 flops: 33 scan-enable pins read 546 ps of slew at SS
+       against 320 (run 012). The flow did not see it, since both modes
+       hold scan_en by case analysis.
+     - serious
+     - A net takes new flops only while its loads stay under the most
+       that a 1.0 scan_en net with the same driver cell carries, and the
+       ECO's timing round times every scan_en net with scan_en free on
+       the extracted layout and moves the new flops off any net over
+       280 ps. The ECO stage reports every pin over its limit with
+       scan_en free.
+     - make test-count-route (checks/scan_enable.awk, in CI); sign-off
+       electrical of the ECO layout
+   * - EC-6
+     - New flops and new leaves on the clock tree clock the 1.0
+       registers behind the same buffers later: u_token.token_held[0]'s
+       scan link lost 7.9 ps and read +7.7 ps of hold at FF, under 1.0's
+       +8.4 ps (run 012).
+     - serious
+     - After the route, every 1.0 end whose hold slack the change made
+       smaller and which lies under 1.0's worst plus 2 ps has its data
+       net freed for a hold repair up to that mark; all other 1.0 nets
+       and cells stay held.
+     - timing round report of make count-eco; sign-off slack of the ECO
+       layout
+   * - EC-7
+     - The ECO's setup repair stopped short of its target on the new
+       logic in some runs (+5.8 and +9.4 ps in the flow after the route,
+       against +18.7 and +20.7 in others with the same placement). Two
+       runs that differed only in whether every net was estimated from
+       the placement before the repair (else 1.0's unchanged nets carry
+       1.0's extraction and the new nets estimates) read +20.7 and +9.4
+       ps.
+     - minor
+     - Every net is estimated from the placement before the repair, and
+       the timing round swaps the new cells on late new paths to their
+       SLVT cells and repairs again where the new logic still reads
+       under the target.
+     - timing round report of make count-eco; sign-off slack of the ECO
+       layout
