@@ -621,12 +621,23 @@ puts the change into the layout:
 5. The new flops join leaves of the ungated clk tree near them, and each
    lane's captured count takes copies of that lane's result gate, on the
    gate's own clock, enable and scan enable nets. Scan enable comes from
-   the nearest net of its distribution.
+   the nearest 1.0 net of its distribution whose loads stay under the most
+   that a 1.0 scan enable net with the same driver cell carries.
 6. The 256 new flops are shared among the 12 chains, so that every chain
    ends at 1,247 or 1,248 flops, and stitched only into clk segments after
    chain 0's lockup latch.
 7. Only the nets whose pins changed are routed again. Repair works on the
    new logic alone, and fill is put back.
+8. A timing round on the extracted layout, repeated until it finds nothing
+   to do (three rounds at most), each ending with a route of the touched
+   nets, fill and a new extraction. Scan enable nets are timed with
+   scan_en free, since both modes hold it by case analysis, and a net over
+   280 ps at SS passes its new flops to nets under 200 ps. A 1.0 end whose
+   hold slack the change made smaller, and which lies under 1.0's worst
+   plus 2 ps, is repaired up to that mark, since new loads on a clock
+   buffer clock the 1.0 registers behind it later (design review EC-6).
+   Where the new logic reads under its target, its late cells take their
+   SLVT cells and the setup repair runs again.
 
 The ECO's setup and hold targets in the flow's own timing (at least +18 ps
 and +12.5 ps on the new paths) come from the flow's optimism against the

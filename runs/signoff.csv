@@ -26,16 +26,16 @@ drawknife_count,bench_throughput,3.9838
 drawknife_count,bench_throughput_own_split,3.9859
 drawknife_count,bench_workload_end_ns,1676.4
 drawknife_count,bench_workload_start_ns,452.5
-drawknife_count,cell_area_um2,12302.6
+drawknife_count,cell_area_um2,12297
 drawknife_count,core_area_um2,44963.1
 drawknife_count,die_area_um2,46825.3
 drawknife_count,excepted_endpoints,98
 drawknife_count,exceptions,10
-drawknife_count,hold_slack_ns,0.007652
+drawknife_count,hold_slack_ns,0.008871
 drawknife_count,max_delays_ns,0.68
 drawknife_count,period_ns,0.68
 drawknife_count,power_mw,114.433
-drawknife_count,setup_slack_ns,0.003364
+drawknife_count,setup_slack_ns,0.003351
 drawknife_count,synth_cells,65201
 drawknife_count,timed_endpoints,68242
 drawknife_count,wire_length_um,1.05759e+06
