@@ -7,6 +7,10 @@
 Run 011: candidate-count ECO on release 1.0
 ==============================================
 
+This record is of the stage's first form. Its scan-enable slew and hold
+misses at sign-off (run 012) were mended in run 013, whose form of the
+stage is the one released; the figures below are run 011's.
+
 Run 011 is the count-eco stage of commit e96d923, built in the clean clone
 of the release 1.1 run (run 012). It starts from release 1.0's final routed
 database, which the same clone rebuilt bit for bit (DEF SHA-256

@@ -30,6 +30,7 @@ and fill; area is the standard-cell area in um2.
    010   897e391   sign-off slack  +3.2    0.0    +8.4    --        --     79,739  --      010-flow-against-signoff.rst
    011   e96d923   ECO, routed     +11.0   0.0    +8.3    --        0      80,916  --      011-count-eco.rst
    012   1749b5b   sign-off, 1.1   +3.4    0.0    +7.7    --        0      80,916  12,303  012-release-1.1.rst
+   013   7a3ae0b   sign-off slack  +3.4    0.0    +8.9    --        0      80,864  12,297  013-count-eco-repair.rst
    ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
 
 Run 002 is the placement before setup repair, and run 003 the same
@@ -58,4 +59,8 @@ Run 012 rebuilt both layouts in a clean clone of e96d923. Its release 1.0
 sign-off passed every check but the planted faults (fixed in c778224), and
 its release 1.1 sign-off at 1749b5b, on the same layouts, failed electrical
 (run 012's record).
+
+Run 013 mended the ECO stage's two misses of run 012 (scan-enable slew and
+hold margin) over six tries of the stage, and timed the result with the
+sign-off's slack, electrical, frozen and placement checks.
 
