@@ -31,6 +31,7 @@ and fill; area is the standard-cell area in um2.
    011   e96d923   ECO, routed     +11.0   0.0    +8.3    --        0      80,916  --      011-count-eco.rst
    012   1749b5b   sign-off, 1.1   +3.4    0.0    +7.7    --        0      80,916  12,303  012-release-1.1.rst
    013   7a3ae0b   sign-off slack  +3.4    0.0    +8.9    --        0      80,864  12,297  013-count-eco-repair.rst
+   014   d3e1fff   release, 1.1    +3.4    0.0    +8.9    --        0      80,864  12,297  014-release-1.1.rst
    ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
 
 Run 002 is the placement before setup repair, and run 003 the same
@@ -63,4 +64,10 @@ its release 1.1 sign-off at 1749b5b, on the same layouts, failed electrical
 Run 013 mended the ECO stage's two misses of run 012 (scan-enable slew and
 hold margin) over six tries of the stage, and timed the result with the
 sign-off's slack, electrical, frozen and placement checks.
+
+Run 014 is ``make signoff COUNT_SIGNOFF_FLAGS=--release`` in a clean clone
+of d3e1fff: SIGNOFF PASS for release 1.0 (30 checks, every figure as in
+run 009) and, with the release bars, for release 1.1 (31 checks), with the
+own checks passing on both layouts. Its slacks in the table are release
+1.1's.
 
