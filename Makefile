@@ -43,10 +43,13 @@ all: place
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage reruns on new content and never on new dates.
+# Each hash is written to a file of its own first, so that two make runs
+# that reach one stamp at once never share or remove each other's file.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$$(mktemp $@.XXXXXX); \
+	{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
 $(BUILD)/synth/inputs.stamp: FORCE
