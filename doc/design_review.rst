@@ -18,16 +18,19 @@ its first signed-off layout, added six (R3-1 to R3-6). A fourth reading, of
 the release 1.1 change (the candidate count, made as a functional ECO on
 release 1.0's routed database), added seven (EC-1 to EC-4 and R4-1 to
 R4-3). The sign-off of the first ECO layout (run 012) and the ECO runs
-after it added three more on the ECO's method (EC-5 to EC-7). Every
-finding is listed below with its failing
-case, its severity, the fix now in the specification, and the testbench run
+after it added three more on the ECO's method (EC-5 to EC-7). A reading
+of the 1.6 GHz grade's plan against the requirements, the plan and
+release 1.1's records added six (GR-1 to GR-6), and a reading of the
+specification's section on the grade against the requirements alone added
+fourteen (R5-1 to R5-14). Every finding is listed
+below with its failing case, its severity, the fix now in the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their plusargs
 (``+test=NAME``); layout runs by their record in runs/.
 
 2 Findings
 ==========
 
-The table below lists the findings of all four readings and of the ECO runs.
+The table below lists the findings of every reading and of the ECO runs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -342,3 +345,185 @@ The table below lists the findings of all four readings and of the ECO runs.
        under the target.
      - timing round report of make count-eco; sign-off slack of the ECO
        layout
+   * - GR-1
+     - The grade's plan named only the bank read and the update loop.
+       Release 1.1's sign-off also reads x_follow into lane 3's update
+       register at +21.6 ps (-33.4 ps at 625 ps), worse than the loop,
+       x_rate, x_below and x_source into the update register at +23.2
+       to +24.2 ps, i_index into lane 3's overlay address at +24.6 ps and
+       taken_held into the CANDIDATES counter at +26.5 ps; 1,019
+       endpoints read under 55 ps.
+     - serious
+     - Specification 13.2 lists every sign-off endpoint class of release
+       1.1 under 55 ps (62 classes in ten paths) with its means. The X
+       and update registers of a lane share its region, and the loop
+       check also holds the X-stage registers into the update register
+       with no exception and positive slack.
+     - sign-off slack of the grade's layout; make fast-check-loop
+   * - GR-2
+     - With 370, 270 and 300 ps kept outside, 235, 335 and 305 ps remain
+       inside after uncertainty. load_data[255] into the loader's write
+       register reads +17.4 ps in release 1.1 (-37.6 ps at 625 ps),
+       load_valid into the loader's clock-gate enable +22.5 ps and
+       res_ready into the result register +20.6 ps.
+     - serious
+     - The budgets are kept. The loader's write, phase and count
+       registers and the result merge's registers stand at their pins
+       (specification 13.3); an enable path that placement cannot close
+       is restructured within its cycle, with every port's cycle
+       behaviour kept.
+     - sign-off slack of the grade on the port paths; the testbench,
+       cycle for cycle, on RTL and netlists
+   * - GR-3
+     - constraints/func.sdc creates clk at 680 ps and bounds the APB
+       handshake and both reset pins to 680 ps as one clk period.
+       Releases 1.0 and 1.1 read it, so it cannot change, and read by
+       the grade its clock and bounds disagree with 625 ps.
+     - serious
+     - The grade has its own constraints/fast_func.sdc and design
+       description (fast/design.json) with clk at 625 ps and the
+       crossing and reset-pin bounds at 625 ps, one clk period.
+     - sign-off crossings, exceptions and slack of drawknife_fast
+   * - GR-4
+     - The limits hold only the die area, which a 250.0 x 187.3 um die
+       also meets, and the placed-design check holds pin sides, not pin
+       shapes or order, so a re-placed grade could move its pins.
+     - serious
+     - The grade's pins are placed from release 1.1's routed database
+       (fast/pins.tcl), and the grade's configuration has a [frozen]
+       table that starts from release 1.1's routed database with keep
+       pins, pin_order and outline only.
+     - sign-off frozen check of drawknife_fast
+   * - GR-5
+     - The integration notes give the block 2.43 of the 3 points of
+       static drop. Release 1.1 reads 2.44%, and its 94.0 mW of cell
+       power scales to about 102 mW at 625 ps, so the drop rises to
+       about 2.62% and the chip's share no longer fits.
+     - serious
+     - The grade's limits hold the drop at 2.44% per rail, and the grid
+       is made denser where the drop is worst (specification 13.6).
+     - sign-off ir of drawknife_fast
+   * - GR-6
+     - Minor findings of the grade's plan. The chains are stitched anew,
+       so their order, lengths and polarity differ from release 1.1's.
+       The core was sized for release 1.0's cells at 66%, and a grade
+       with more cell area starts fuller in the same outline. CI already
+       takes about 31 minutes, and a third flow through routing adds to
+       it. The plan's first draft gave the bank read as +3.2 ps, release
+       1.0's figure, where release 1.1 reads +3.4 ps.
+     - minor
+     - The grade's integration notes carry its own chain table; its
+       placed-design check states its own utilization; CI runs the
+       layouts side by side; specification 13.2 takes release 1.1's
+       figures from run 014.
+     - make fast-check-scan; make fast-check; CI's time in the README
+   * - R5-1
+     - The X-stage source and rate registers end the bank read (-51.6 ps
+       at 625 ps) and start the X-stage paths into the update register
+       (-33.4 ps), and the plan placed them both beside the crossbar and
+       beside the update register. The macros' 15 ps lead is release
+       1.1's method and gains nothing new.
+     - serious
+     - The X-stage registers are lane registers and stand in the lane's
+       region with the update register; the crossbar's last levels stand
+       at the band's inner edge (specification 13.3). The lead is not
+       counted as a gain.
+     - placed and routed timing of both classes from one grade layout
+       (runs/ of the grade)
+   * - R5-2
+     - Moving the loader's write register to the south pins lengthens
+       its path into the AV1 banks, and moving the result registers to
+       the west edge lengthens the paths from the east lanes.
+     - serious
+     - Such registers are moved toward their pins only where the placed
+       timing shows margin on their inner side (specification 13.3).
+     - placed timing of the loader-to-bank and lane-to-merge paths
+   * - R5-3
+     - Chains stitched anew by place could mix clk and pclk flops
+       without lockup latches and fail shift hold at FF.
+     - serious
+     - Release 1.0's stitcher is reused: it orders each chain, puts a
+       lockup latch where a chain passes from pclk to clk flops and keeps
+       the chains within one flop of each other (specification 13.7).
+     - shift-mode hold at FF in the sign-off; make fast-check-scan
+   * - R5-4
+     - The plan gave about 9,000 cells of SLVT headroom, where 35% of
+       release 1.1's 80,864 placed cells less its 20.5% is about 11,700.
+     - serious
+     - Specification 13.2 gives the basis and the share is measured on
+       every grade layout.
+     - make fast-check-layout-figures
+   * - R5-5
+     - Sizing, SLVT, packed registers and the macros' lead all shorten
+       min paths, and the plan had no hold plan.
+     - serious
+     - The macros' lead is the one skew given on purpose, and the flow
+       repairs hold at FF in both modes after the tree and on global
+       routes, as in release 1.0 (specification 13.4).
+     - sign-off hold at FF, func and shift
+   * - R5-6
+     - Chains stitched anew shift out differently from release 1.1, so
+       release 1.1's test patterns fail on the grade.
+     - serious
+     - The grade is a drop-in in functional mode, and test patterns are
+       generated again from its chain table (specification 13.7).
+     - make fast-check-scan against the grade's chain table
+   * - R5-7
+     - A denser grid changes the supply shapes, which the frozen check
+       of signal pins may not compare; 2.44% is tighter than the 3% of
+       the requirements.
+     - minor
+     - The 2.44% bound is the locked limit of the grade (design review
+       GR-5) and is kept. Supply pins follow the grid and are reported
+       in the grade's LEF; the frozen check's pins item is what the
+       configuration holds.
+     - sign-off ir and frozen of drawknife_fast
+   * - R5-8
+     - The plan gave no utilization figure, no region size and no region
+       type.
+     - serious
+     - Specification 13.3 gives the regions' size (about 3,800 um2), that
+       the placer closes them, and that they steer global placement only;
+       the placed-design check states the utilization.
+     - make fast-check
+   * - R5-9
+     - The APB handshake and reset-pin bounds and the reset trees'
+       recovery and removal also lose 55 ps.
+     - minor
+     - They are timed by the sign-off at 625 ps like every other path;
+       constraints/fast_func.sdc restates the bounds.
+     - sign-off slack and crossings of drawknife_fast
+   * - R5-10
+     - Synthesis maps against plain flops, before the scan flops are
+       swapped in, so its timing misses their setup and clock-to-output.
+     - minor
+     - Kept, as in release 1.0: the layout's repair times the scan flops,
+       and the grade lets it size them.
+     - placed timing of the grade
+   * - R5-11
+     - The ready signals seemed to have no budget.
+     - minor
+     - No change: the functional constraints give res_ready 270 ps,
+       desc_ready and the lane-ready outputs 300 ps and load_ready 370 ps,
+       as the interface's budgets.
+     - sign-off slack on the port paths
+   * - R5-12
+     - fast/pins.tcl lists 697 pin shapes written from release 1.1's
+       database instead of a pin script.
+     - minor
+     - Kept: release 1.0's pins follow the cells of its own placement, so
+       its script would place them anew; the file is generated by
+       fast/write_pins.tcl and the frozen check compares the result.
+     - sign-off frozen of drawknife_fast
+   * - R5-13
+     - An RTL change or retiming would lose the equality with release
+       1.1's RTL by identity.
+     - minor
+     - Synthesis keeps every register; an RTL change would be listed with
+       its report and proved with eqcheck (specification 13.7).
+     - sign-off equiv and rtl of drawknife_fast
+   * - R5-14
+     - The plan named no hand-off, views or measurements for the grade.
+     - serious
+     - Specification 13.8 lists them.
+     - make signoff with drawknife_fast; runs/ of the grade

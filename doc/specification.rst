@@ -695,3 +695,199 @@ Count bits 7 to 15 reach only three of the eight output-buffer entries in
 the testbench, so a fault in those bits of the other five entries would
 not be seen. Covering every entry would double the limits run's time at
 gate level.
+
+13 Release 2.0: the 1.6 GHz grade
+=================================
+
+13.1 Targets
+------------
+
+Release 2.0 implements release 1.1's logic again, from synthesis, and
+closes it at 625 ps (1.6 GHz) at SS, 0.63 V, 100 C. It is a drop-in for
+release 1.1 with the same ports, pin shapes, pin order, die and core, the
+same cycle behaviour at every port and the same results bit for bit, so
+the testbench of release 1.1 checks both. The targets that differ from
+release 1.1's are listed below. Every other target of section 1 and of
+release 1.1 holds unchanged.
+
+.. table:: Targets of the 1.6 GHz grade
+
+   ================================  ====================  ========================================
+   Target                            Release 1.1           Release 2.0
+   ================================  ====================  ========================================
+   clk period at SS                  680 ps                625 ps
+   setup and hold uncertainty        20 and 8 ps           20 and 8 ps
+   OCV and macro derates             5%, 10%               5%, 10%
+   port budgets outside the block    300, 270, 370 ps;     the same picoseconds
+                                     2.5 ns APB
+   APB handshake and reset-pin       680 ps                625 ps (one clk period)
+   bounds
+   update loop, routed               > 0 ps, no exception  > 0 ps, no exception, with the X-stage
+                                                           registers into the update register
+   static IR drop per rail           3%                    2.44% (release 1.1's reading)
+   pins, pin order, die and core     release 1.0's         release 1.1's, held by the frozen check
+   scan                              12 chains, 100 MHz    12 chains stitched anew, 100 MHz
+   SLVT share of cells               at most 35%           at most 35%
+   ================================  ====================  ========================================
+
+The grade's constraints are constraints/fast_func.sdc for the functional
+mode, which restates the APB handshake and reset-pin bounds as one clk
+period of 625 ps, and release 1.0's constraints/shift.sdc for shift.
+
+13.2 Paths short at 625 ps
+--------------------------
+
+Every single-cycle path loses 55 ps at 625 ps, since the uncertainty, the
+derates and the external delays stay. In release 1.1's sign-off timing
+(run 014, func mode, SS), 1,019 of the 34,004 setup endpoints read under
+55 ps, in 62 classes by end and start register
+(``fast/endpoint_classes.py``). They are grouped below by path, with the
+worst slack at 680 ps, the slack that the same layout would read at
+625 ps, and the means that the grade takes for each.
+
+.. table:: Endpoint classes of release 1.1 short at 625 ps
+
+   ==================================  =====  =========  =========  =============================================
+   Path                                Ends   At 680 ps  At 625 ps  Means
+   ==================================  =====  =========  =========  =============================================
+   AV1 bank read into the X-stage      296    +3.4       -51.6      lane registers beside the crossbar's last
+   source and rate registers                                        choice, macro clocks 15 ps ahead of the
+                                                                    registers, SLVT on the mux cells, mapping at
+                                                                    625 ps
+   state-load port into the loader     149    +17.4      -37.6      write, phase and count registers at the south
+   (write data, clock-gate enable,                                  pins, port buffers at the pins, the enable
+   phase, counts, events)                                           cone sized for delay
+   X-stage registers into the update   238    +21.6      -33.4      X and update registers of a lane in one
+   register (x_follow, x_rate,                                      region, so that they share clock branches,
+   x_below, x_source)                                               the loop mapped for delay and the X
+                                                                    registers sized for their loads
+   result port (res_ready into the     117    +20.6      -34.4      result and buffer registers at the west pins,
+   result, entry count and room                                     res_ready buffered at its pin
+   registers)
+   overlay address from the issue      8      +24.6      -30.4      issue registers of a lane beside its overlay
+   stage (i_index, i_kind, parity)                                  (lane regions)
+   update loop (ur_word, ur_rate       34     +28.9      -26.1      mapping for delay, SDFH registers sized for
+   into ur_word)                                                    their ten loads
+   CANDIDATES and LOAD_WAIT counters   6      +26.5      -28.5      sizing and SLVT on the counter's carry
+   lane compute stages (c_width,       123    +31.2      -23.8      mapping for delay, sizing, SLVT
+   a_operand, accumulator, X-stage
+   registers from the R stage)
+   issue and tag paths (FIFO into      39     +35.9      -19.1      lane regions, sizing
+   i_index, i_hit, free; tag states;
+   lane-ready from desc_data)
+   bank requests and token arbiter     9      +47.6      -7.4       sizing
+   ==================================  =====  =========  =========  =============================================
+
+Over half of these endpoints (562) are on ports or on the bank read, where
+wire and placement decide, and the rest are register-to-register logic inside
+a lane, where mapping, sizing and threshold voltage decide. SLVT is
+bounded at 35% of cells and release 1.1 uses 20.5% of its 80,864 placed
+cells, so about 11,700 more cells could be SLVT at the same count. Repair
+chooses the threshold voltage by slack, and the share is measured on every
+layout (make fast-check-layout-figures).
+
+13.3 Floorplan
+--------------
+
+The die, core, rows and pins are release 1.1's. The signal pins are placed
+by fast/pins.tcl, which fast/write_pins.tcl writes once from release 1.1's
+routed database (697 pins, each with its layer, shape and centre), and the
+sign-off's frozen check compares them with that database again. The
+macros stand as in section 8.2, placed by the same script on the same
+core.
+
+Each lane has a placement region in its half of its band, beside its
+overlay, as section 8 plans it: lanes 0 and 1 in the north band and
+lanes 2 and 3 in the south band, west and east of the core's centre line.
+The region is found by query: the overlay's box gives the corner, the
+bank macros give the inner edge of the band and the core's centre line
+parts the two lanes. Each region is about 3,800 um2. It holds the lane's
+registers and the logic that the unit table of the layout figure gives
+the lane (flow/units.tcl), less the crossbar: the cells between the bank
+macros' read data and the first registers, which stay free between the
+banks and the lanes. The X-stage registers are lane registers, so they
+stand in the region beside the update register, and the crossbar's last
+levels stand at the band's inner edge.
+
+The placer closes a region with members to every other cell, and the
+buffers of repair and of the clock tree join no group, so the regions
+steer global placement only. They are removed before repair, and each
+region's box stays in the database as a property, against which the
+placed-design check measures the lane's spread. The grade's utilization
+is stated by that check from the placed layout.
+
+The port paths of section 13.2 end at the state loader's write, phase and
+count registers and at the result merge's result and buffer registers.
+These registers also start paths into the banks and are fed from every
+lane, so they are moved toward their pins only where the placed timing
+shows margin on their inner side.
+
+13.4 Clock tree
+---------------
+
+The clock tree is built with the method of section 8.5: the register tree
+of clk first, with the macros' clock pins off it, then each macro on a
+leaf buffer of its own fed 15 ps ahead of the registers' mean arrival.
+Insertion delay is 250 to 290 ps at SS, so the 5% early derate on the
+parts of launch and capture paths that are not shared costs up to 29 ps;
+the X-stage and update registers of one lane, placed together in its
+region, share their branches down to the last levels, which keeps that
+cost small on the loop and on the X-stage paths. The tree is bounded to
+30 ps of skew. The macros' 15 ps lead is the only skew given on purpose;
+it shortens the bank read and eats into the macros' own hold, which the
+flow repairs at FF in both modes with the registers' hold, as in release
+1.0.
+
+13.5 Update loop and register sizing
+------------------------------------
+
+Synthesis maps the logic against the 625 ps clock at high effort, and the
+layout's repair rebuilds and sizes the loop's cones against the sign-off
+reading of each path. In release 1.1 the loop starts at an SDFHx1 register
+that drives ten loads with 136 ps of clock-to-output, so the grade lets
+repair size the scan flops (SDFH and SDFL, x1 to x4) after they are
+swapped in, where release 1.0 held them at the synthesized drive. The
+loop stays one cycle with no exception, and the loop check also times the
+X-stage registers into the update register (design review GR-1).
+
+13.6 Power grid
+---------------
+
+The grid of section 8.4 is kept, with its rails, straps and mesh. The
+power rises with the clock: of release 1.1's 114.4 mW, 20.4 mW is the
+stated macro power and the other 94.0 mW scales to about 102 mW at
+625 ps, which would take the drop from 2.44% to about 2.62%. The drop is
+worst at the HEVC memories near the east edge, so the grid is made
+denser there until the sign-off's IR analysis reads at most 2.44% on each
+rail.
+
+13.7 Scan, RTL and equivalence
+------------------------------
+
+The scan flops are swapped in after the floorplan and stitched by place
+after the first global placement into 12 chains by release 1.0's script,
+which keeps each chain within one flop of the others and puts a lockup
+latch where a chain passes from pclk to clk flops. The chains differ from
+release 1.1's in order, length and polarity, so the grade is a drop-in in
+functional mode, while test patterns are generated again from the grade's
+chain table in the integration notes. The RTL is release
+1.1's patched copy, unchanged, so its equality with release 1.1's RTL
+holds by identity, and the sign-off proves the grade's netlist equal to
+it. A change of the RTL would be made only where a timing report shows a
+path that placement, the clock tree, sizing, threshold voltage and mapping
+cannot close, and would keep every port's cycle behaviour. Synthesis keeps
+every register (no retiming), as in release 1.0.
+
+13.8 Hand-off
+-------------
+
+The grade is signed off as drawknife_fast, with its own design
+description (fast/design.json) and configuration
+(signoff/drawknife_fast.toml), whose frozen check compares pins, pin
+order and outline with release 1.1's routed database. The own checks run
+on the grade's layout: scan shift through every chain, the four-state
+reset run, the loop check and the SLVT share. The views are those of
+release 1.1 (GDS, LEF, Liberty at SS and FF with the sign-off's derates,
+netlist, SPEF and SDC), made from the grade's layout and read back once.
+The testbench runs at 0.625 ns (+period_ns), so throughput, burst and
+latency and the power workload are measured at the grade's clock.
