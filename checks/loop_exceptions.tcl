@@ -35,28 +35,41 @@ puts ""
 # --------------------------------------------------------------------------
 
 # Every pin on a path from an update register to an update register input,
-# traced through all arcs so that no constant or disabled arc hides one
-set sources {}
-set sinks   {}
+# traced through all arcs so that no constant or disabled arc hides one.
+# The X stage's paths into the update register form a cone of their own.
+proc cone_of {sources sinks} {
+    set pins [dict create]
+    set cells [dict create]
+    set masters [dict create]
+    set reached [dict create]
+    foreach pin [get_fanout -from $sources -flat -trace_arcs all] {
+        dict set reached [get_full_name $pin] 1
+    }
+    foreach pin [get_fanin -to $sinks -flat -trace_arcs all] {
+        if {[dict exists $reached [get_full_name $pin]]} {
+            dict set pins [get_full_name $pin] 1
+            dict set cells [get_full_name [$pin instance]] 1
+            dict set masters [get_name [[$pin instance] liberty_cell]] 1
+        }
+    }
+    return [list $pins $cells $masters]
+}
+
+set sources   {}
+set x_sources {}
+set sinks     {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend sources {*}[get_pins -quiet "g_lane?$lane?.u_lane.ur_*/QN"]
+    lappend x_sources {*}[get_pins -quiet "g_lane?$lane?.u_lane.x_*/QN"]
     lappend sinks {*}[inputs $lane]
 }
-set cone [dict create]
-set cone_cells [dict create]
-set cone_masters [dict create]
-set reached [dict create]
-foreach pin [get_fanout -from $sources -flat -trace_arcs all] {
-    dict set reached [get_full_name $pin] 1
-}
-foreach pin [get_fanin -to $sinks -flat -trace_arcs all] {
-    if {[dict exists $reached [get_full_name $pin]]} {
-        dict set cone [get_full_name $pin] 1
-        dict set cone_cells [get_full_name [$pin instance]] 1
-        dict set cone_masters [get_name [[$pin instance] liberty_cell]] 1
-    }
-}
+lassign [cone_of $sources $sinks] cone cone_cells cone_masters
 puts "Loop cone: [dict size $cone] pins in [dict size $cone_cells] cells"
+if {![llength $x_sources]} {
+    fail "no X-stage register output g_lane*.u_lane.x_*/QN"
+}
+lassign [cone_of $x_sources $sinks] x_cone x_cone_cells x_cone_masters
+puts "X-stage cone: [dict size $x_cone] pins in [dict size $x_cone_cells] cells"
 
 # --------------------------------------------------------------------------
 # Case analysis and disabled arcs off the loop
@@ -68,11 +81,16 @@ namespace eval probe {
     proc set_case_analysis {value objects} {
         foreach object $objects {
             set hits 0
+            set x_hits 0
             foreach pin [get_fanout -from $object -flat -trace_arcs all] {
                 incr hits [dict exists $::cone [get_full_name $pin]]
+                incr x_hits [dict exists $::x_cone [get_full_name $pin]]
             }
             if {$hits} {
                 fail "set_case_analysis $value on [get_full_name $object] reaches $hits pins of the loop"
+            }
+            if {$x_hits} {
+                fail "set_case_analysis $value on [get_full_name $object] reaches $x_hits pins of the X-stage paths into the update register"
             }
         }
     }
@@ -87,14 +105,16 @@ namespace eval probe {
         }
         foreach object $objects {
             set name [get_name $object]
-            switch [sta::object_type $object] {
-                Pin         { set hit [dict exists $::cone [get_full_name $object]] }
-                Instance    { set hit [dict exists $::cone_cells [get_full_name $object]] }
-                LibertyCell { set hit [dict exists $::cone_masters $name] }
-                default     { set hit 0 }
-            }
-            if {$hit} {
-                fail "set_disable_timing on $name disables arcs of the loop"
+            foreach {prefix what} {"" "the loop" x_ "the X-stage paths into the update register"} {
+                switch [sta::object_type $object] {
+                    Pin         { set hit [dict exists [set ::${prefix}cone] [get_full_name $object]] }
+                    Instance    { set hit [dict exists [set ::${prefix}cone_cells] [get_full_name $object]] }
+                    LibertyCell { set hit [dict exists [set ::${prefix}cone_masters] $name] }
+                    default     { set hit 0 }
+                }
+                if {$hit} {
+                    fail "set_disable_timing on $name disables arcs of $what"
+                }
             }
         }
     }
@@ -147,6 +167,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
             fail "lane $lane: a path exception matches a loop path to $endpoint"
         }
     }
+    dict for {endpoint timing} [loop_paths $lane x] {
+        if {[lindex $timing 2] ne "setup"} {
+            fail "lane $lane: a path exception matches an X-stage path to $endpoint"
+        }
+    }
 }
 
 puts ""
@@ -156,5 +181,6 @@ if {$failures} {
     puts "check-loop: $failures failures"
     exit 1
 }
+puts "check-loop: no exception, case analysis or disabled arc reaches the X-stage paths into the update register"
 puts "check-loop: no exception, case analysis or disabled arc reaches the update loop"
 exit 0

@@ -116,17 +116,18 @@ puts ""
 # --------------------------------------------------------------------------
 
 # The update register holds the word, its precomputed rate, and the index,
-# parity and valid bit that select it as the next source.
-proc registers {lane} { get_cells -quiet "g_lane?$lane?.u_lane.ur_*" }
+# parity and valid bit that select it as the next source. The X stage (x_*)
+# feeds it, and its paths into the update register are held like the loop.
+proc registers {lane {prefix ur}} { get_cells -quiet "g_lane?$lane?.u_lane.${prefix}_*" }
 proc inputs    {lane} { get_pins -quiet "g_lane?$lane?.u_lane.ur_*/D" }
 
 # {endpoint {slack required check clock capture period latency crpr setup
-# start end}} for every update register input that an update register
-# reaches. Paths are read at once, because the next search frees them.
-proc loop_paths {lane} {
-    if {![llength [registers $lane]] || ![llength [inputs $lane]]} { return {} }
+# start end}} for every update register input that a register of the
+# prefix reaches. Paths are read at once, because the next search frees them.
+proc loop_paths {lane {prefix ur}} {
+    if {![llength [registers $lane $prefix]] || ![llength [inputs $lane]]} { return {} }
     set found {}
-    foreach path [find_timing_paths -path_delay max -from [registers $lane] -to [inputs $lane] \
+    foreach path [find_timing_paths -path_delay max -from [registers $lane $prefix] -to [inputs $lane] \
                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set check [expr {[$path is_check] && ![$path is_path_delay] ? [$path check_role] : "other"}]
         set clock [$path target_clk]
