@@ -11,6 +11,22 @@ proc layout_effort {level} {
     set_effort $level
 }
 
+# The tree's skew bound is the grade's own (fast/settings.tcl), tighter than
+# release 1.0's, since neighbouring registers on the lanes' deepest paths
+# met up to 37 ps of skew against them under 1.0's bound.
+proc clock_tree_options {max_skew max_slew} {
+    list -max_skew $::clock_skew_bound -max_sink_slew $max_slew -clone_clock_gates
+}
+
+# Repair on extracted wires after detailed routing: rounds of setup,
+# hold and limit repair, each routed and extracted again, a round that
+# loses taken back.
+proc repair_on_extraction {rules setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+}
+
 # Each late end with where its time goes: logic, wire or skew.
 proc report_late_ends {file} {
     report_failing_paths -format tsv -bits -max_count 2000 -file $file
