@@ -31,6 +31,7 @@ STAGE        = FLOW_HOOKS=$(LAYOUT_HOOKS) /usr/bin/time -f '%e' -o $(@D)/runtime
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
 include eco/count/count.mk
+include fast/fast.mk
 
 .PHONY: all synth floorplan place global_route cts route eco gds views equiv power_sources images figure layout_figure routed_figure check signoff clean FORCE \
         test test-model test-vectors test-function test-flow test-floorplan test-early test-route test-equiv
@@ -226,14 +227,19 @@ CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_BENCH     := count-synth test-model test-vectors test-function count-test-model count-test-vectors test-count-function
 CI_LAYOUT    := test-flow test-floorplan test-early test-route test-equiv test-count-eco test-count-floorplan \
                 test-count-route test-count-equiv
-CI_CHECKS    := $(CI_BENCH) $(CI_LAYOUT)
+CI_FAST      := test-fast-flow test-fast-floorplan test-fast-early test-fast-equiv
+CI_CHECKS    := $(CI_BENCH) $(CI_LAYOUT) $(CI_FAST)
 
-# The bench group and the layout group run side by side, each check after
-# the one before it even when that failed; the last line counts them all.
+# The bench group, the layout group of releases 1.0 and 1.1 and the grade's
+# group run side by side, each check after the one before it even when that
+# failed; the last line counts them all. The patched sources that all
+# three use are made first, and the grade's layout runs on four threads, so
+# that the three groups share the machine.
 test:
 	@rm -rf $(BUILD)/ci
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench ci-layout || true
+	@$(MAKE) --no-print-directory count-sources
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench ci-layout ci-fast || true
 	@pass=$$(cat $(BUILD)/ci/*.result | grep -c '^pass '); \
 	fail=$$(cat $(BUILD)/ci/*.result | grep -c '^fail '); \
 	missing=""; \
@@ -244,9 +250,10 @@ test:
 	echo "ci: $$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-.PHONY: ci-bench ci-layout
-ci-bench ci-layout:
-	@for check in $(if $(filter ci-bench,$@),$(CI_BENCH),$(CI_LAYOUT)); do \
+.PHONY: ci-bench ci-layout ci-fast
+ci-fast: export FLOW_THREADS := 4
+ci-bench ci-layout ci-fast:
+	@for check in $(if $(filter ci-bench,$@),$(CI_BENCH),$(if $(filter ci-layout,$@),$(CI_LAYOUT),$(CI_FAST))); do \
 	    echo "=== $$check"; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$check; then echo "pass $$check" >> $(BUILD)/ci/$@.result; \

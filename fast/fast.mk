@@ -1,0 +1,114 @@
+# ==========================================================================
+# fast.mk
+# Release 2.0: the 1.6 GHz grade, release 1.1's logic laid out anew
+# ==========================================================================
+
+FAST           := $(BUILD)/fast
+FAST_SDC       := constraints/fast_func.sdc
+FAST_SYNTH     := tools/fast_synth.tcl $(SYNTH_SCRIPT)
+FAST_HOOKS     := tools/fast_hooks.tcl
+FAST_COMMON    := $(FLOW_COMMON) fast/load.tcl fast/settings.tcl tools/layout_hooks.tcl $(FAST_HOOKS)
+FAST_FLOORPLAN := fast/floorplan.tcl fast/regions.tcl fast/crossbar_cone.tcl fast/pins.tcl flow/units.tcl \
+                  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+FAST_PLACE     := fast/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/report_paths.tcl
+FAST_SCENES    := flow/settings.tcl fast/settings.tcl flow/corners.tcl flow/modes.tcl flow/rc.tcl \
+                  flow/supplies.tcl tools/layout_hooks.tcl $(FAST_HOOKS) $(FAST_SDC) $(SHIFT_SDC)
+FAST_STAGE      = FLOW_HOOKS=$(FAST_HOOKS) /usr/bin/time -f '%e' -o $(@D)/runtime.txt
+
+.PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route
+
+# --------------------------------------------------------------------------
+# Stamps
+# --------------------------------------------------------------------------
+
+$(FAST)/synth/inputs.stamp: $(COUNT_SRC)/patched FORCE
+	$(call stamp,$(COUNT_RTL) $(FAST_SDC) $(FAST_SYNTH) tools/tools.mk)
+
+$(FAST)/floorplan/inputs.stamp: $(FAST)/synth/drawknife.v FORCE
+	$(call stamp,$< $(FAST_SDC) $(FAST_COMMON) $(FAST_FLOORPLAN))
+
+$(FAST)/place/inputs.stamp: $(FAST)/floorplan/drawknife.def FORCE
+	$(call stamp,$< $(FAST_SDC) $(FAST_COMMON) $(FAST_PLACE))
+
+$(FAST)/cts/inputs.stamp: $(FAST)/place/drawknife.def FORCE
+	$(call stamp,$< $(FAST_SCENES) $(CTS))
+
+$(FAST)/route/inputs.stamp: $(FAST)/cts/drawknife.def FORCE
+	$(call stamp,$< $(FAST_SCENES) fast/route.tcl $(REPORTS))
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+fast-synth: $(FAST)/synth/drawknife.v
+$(FAST)/synth/drawknife.v: $(FAST)/synth/inputs.stamp
+	$(SYNTHESIS) tools/fast_synth.tcl $(@D) $(FAST_SDC) $(COUNT_RTL) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+
+fast-floorplan: $(FAST)/floorplan/drawknife.def
+$(FAST)/floorplan/drawknife.def: $(FAST)/floorplan/inputs.stamp
+	FLOW_HOOKS=$(FAST_HOOKS) FLOW_NETLIST=$(FAST)/synth/drawknife.v FLOW_OUT=$(@D) \
+	    $(LAYOUT) fast/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@cat $(@D)/outline.rpt $(@D)/regions.rpt
+
+fast-place: $(FAST)/place/drawknife.def
+$(FAST)/place/drawknife.def: $(FAST)/place/inputs.stamp
+	FLOW_HOOKS=$(FAST_HOOKS) FLOW_IN=$(FAST)/floorplan FLOW_OUT=$(@D) \
+	    $(LAYOUT) fast/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	@cat $(@D)/timing.rpt
+
+fast-cts: $(FAST)/cts/drawknife.def
+$(FAST)/cts/drawknife.def: $(FAST)/cts/inputs.stamp
+	FLOW_IN=$(FAST)/place FLOW_OUT=$(@D) \
+	    $(FAST_STAGE) $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	@cat $(@D)/scenes.rpt $(@D)/macro_clocks.rpt
+	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
+
+fast-route: $(FAST)/route/drawknife.def
+$(FAST)/route/drawknife.def: $(FAST)/route/inputs.stamp
+	FLOW_IN=$(FAST)/cts FLOW_OUT=$(@D) \
+	    $(FAST_STAGE) $(LAYOUT) fast/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	@cat $(@D)/routing.rpt $(@D)/scenes.rpt
+	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
+
+# --------------------------------------------------------------------------
+# Equivalence, early sign-off and checks
+# --------------------------------------------------------------------------
+
+include fast/checks.mk
+
+# The grade's newest layout: the routed database once it exists, else the
+# one with its clock tree, else the placed one.
+FAST_FINAL     = $(firstword $(wildcard $(FAST)/eco/drawknife.odb $(FAST)/route/drawknife.odb \
+                                        $(FAST)/cts/drawknife.odb) $(FAST)/place/drawknife.odb)
+FAST_EQUIV    := $(FAST)/equiv
+FAST_SIGNOFF  := signoff run signoff/drawknife_fast.toml -j 8
+
+.PHONY: fast-equiv fast-early test-fast-flow test-fast-floorplan test-fast-early test-fast-equiv
+
+# The newest netlist against the synthesized one, and that against the
+# patched RTL, as release 1.1's count-equiv does.
+fast-equiv: $(FAST)/place/drawknife.def
+	rm -rf $(FAST_EQUIV)
+	mkdir -p $(FAST_EQUIV)/in/lib
+	FLOW_IN=$(dir $(FAST_FINAL)) FLOW_OUT=$(FAST_EQUIV)/in/net.v \
+	    $(LAYOUT) flow/equiv_netlist.tcl > $(FAST_EQUIV)/netlist.log 2>&1 || { tail -20 $(FAST_EQUIV)/netlist.log; exit 1; }
+	FLOW_NETLIST=$(FAST)/synth/drawknife.v FLOW_OUT=$(FAST_EQUIV)/in/synth.v \
+	    $(LAYOUT) flow/equiv_netlist.tcl > $(FAST_EQUIV)/synth_netlist.log 2>&1 || { tail -20 $(FAST_EQUIV)/synth_netlist.log; exit 1; }
+	cp -r $(FAST)/synth/stages $(FAST_EQUIV)/in/stages
+	$(call equiv_check,$(realpath $(FAST))/equiv,$(COUNT_RTL))
+
+# The sign-off's constraint and tap checks on the placed layout.
+fast-early: $(FAST)/place/drawknife.def
+	$(FAST_SIGNOFF) --early $< --out $(BUILD)/signoff/fast-early
+
+test-fast-flow: fast-route
+
+test-fast-floorplan: fast-place
+	$(MAKE) --no-print-directory fast-check
+
+test-fast-early: fast-early
+
+test-fast-equiv: fast-place
+	$(MAKE) --no-print-directory fast-equiv
