@@ -227,36 +227,45 @@ CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_BENCH     := count-synth test-model test-vectors test-function count-test-model count-test-vectors test-count-function
 CI_LAYOUT    := test-flow test-floorplan test-early test-route test-equiv test-count-eco test-count-floorplan \
                 test-count-route test-count-equiv
-CI_FAST      := test-fast-flow test-fast-floorplan test-fast-early test-fast-equiv
+CI_FAST      := test-fast-flow test-fast-floorplan test-fast-lanes test-fast-early test-fast-equiv
 CI_CHECKS    := $(CI_BENCH) $(CI_LAYOUT) $(CI_FAST)
 
 # The bench group, the layout group of releases 1.0 and 1.1 and the grade's
 # group run side by side, each check after the one before it even when that
-# failed; the last line counts them all. The patched sources that all
-# three use are made first, and the grade's layout runs on four threads, so
-# that the three groups share the machine.
+# failed; the last line counts them all. A check that fails and has a row
+# ci:CHECK in tb/pending counts as open, not failed; one that passes while
+# listed fails, since its row must go. The patched sources that all
+# three use are made first; the grade's layout runs on its own six threads
+# (fast/settings.tcl) beside release 1.0's eight.
 test:
 	@rm -rf $(BUILD)/ci
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory count-sources
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench ci-layout ci-fast || true
 	@pass=$$(cat $(BUILD)/ci/*.result | grep -c '^pass '); \
+	open=$$(grep -h '^open ' $(BUILD)/ci/*.result | cut -d' ' -f2 | tr '\n' ' '); \
 	fail=$$(cat $(BUILD)/ci/*.result | grep -c '^fail '); \
 	missing=""; \
 	for check in $(CI_CHECKS); do grep -q " $$check\$$" $(BUILD)/ci/*.result || missing="$$missing $$check"; done; \
 	failed=$$(grep -h '^fail ' $(BUILD)/ci/*.result | cut -d' ' -f2 | tr '\n' ' '); \
 	[ -z "$$failed" ] || echo "failed: $$failed"; \
+	[ -z "$$open" ] || echo "open, as tb/pending lists: $$open"; \
 	[ -z "$$missing" ] || { echo "not run:$$missing"; fail=$$((fail + 1)); }; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
 .PHONY: ci-bench ci-layout ci-fast
-ci-fast: export FLOW_THREADS := 4
 ci-bench ci-layout ci-fast:
 	@for check in $(if $(filter ci-bench,$@),$(CI_BENCH),$(if $(filter ci-layout,$@),$(CI_LAYOUT),$(CI_FAST))); do \
 	    echo "=== $$check"; \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$check; then echo "pass $$check" >> $(BUILD)/ci/$@.result; \
+	    listed=$$(grep -s "^ci:$$check " tb/pending); \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        if [ -n "$$listed" ]; then echo "fail $$check" >> $(BUILD)/ci/$@.result; \
+	            echo "=== $$check passes but tb/pending lists it: remove the row"; \
+	        else echo "pass $$check" >> $(BUILD)/ci/$@.result; fi; \
+	    elif [ -n "$$listed" ]; then echo "open $$check" >> $(BUILD)/ci/$@.result; \
+	        echo "=== $$check fails as tb/pending lists: $$listed"; \
 	    else echo "fail $$check" >> $(BUILD)/ci/$@.result; fi; \
 	    echo "=== $$check: $$(( $$(date +%s) - start )) s"; \
 	done
@@ -312,18 +321,22 @@ test-count-equiv: count-eco
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS       ?=
 COUNT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+FAST_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
 
-# Release 1.0's layout is rebuilt, the 1.1 ECO applied to it, and both are
-# signed off one after the other, each followed by the own checks. Every
-# step runs even when one before it failed.
-signoff: gds views count-cases count-gds count-views
+# Release 1.0's layout is rebuilt, the 1.1 ECO applied to it, the grade laid
+# out from synthesis, and the three are signed off one after the other,
+# each followed by the own checks. Every step runs even when one before it
+# failed. The three layouts' stages may build side by side under make -j.
+signoff: gds views count-cases count-gds count-views fast-gds fast-views
 	@status=0; \
 	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	signoff run signoff/drawknife_count.toml -j 8 $(COUNT_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory count-check-own || status=1; \
+	signoff run signoff/drawknife_fast.toml -j 8 $(FAST_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fast-check-own || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/global_route \
-	       $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/gds $(BUILD)/views $(BUILD)/equiv $(COUNT)
+	       $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/gds $(BUILD)/views $(BUILD)/equiv $(COUNT) $(FAST)

@@ -33,6 +33,12 @@ fast-check-own fast-check-scan fast-check-reset fast-check-loop fast-check-layou
 .PHONY: fast-check
 
 # It reads the grade's newest database, so that CI can run it on the placed
-# layout; the region boxes are kept only in the database.
+# layout; the region boxes are kept only in the database. fast-check holds
+# utilization, macros, pins, layers and scan chains, and fast-check-lanes
+# each lane's spread against its box.
+.PHONY: fast-check-lanes
 fast-check:
-	CHECK_LAYOUT=$(FAST_FINAL) $(LAYOUT) fast/check_floorplan.tcl
+	CHECK_LAYOUT=$(FAST_FINAL) CHECK_PART=layout $(LAYOUT) fast/check_floorplan.tcl
+
+fast-check-lanes:
+	CHECK_LAYOUT=$(FAST_FINAL) CHECK_PART=lanes $(LAYOUT) fast/check_floorplan.tcl

@@ -85,7 +85,7 @@ FAST_FINAL     = $(firstword $(wildcard $(FAST)/eco/drawknife.odb $(FAST)/route/
 FAST_EQUIV    := $(FAST)/equiv
 FAST_SIGNOFF  := signoff run signoff/drawknife_fast.toml -j 8
 
-.PHONY: fast-equiv fast-early test-fast-flow test-fast-floorplan test-fast-early test-fast-equiv
+.PHONY: fast-equiv fast-early test-fast-flow test-fast-floorplan test-fast-lanes test-fast-early test-fast-equiv
 
 # The newest netlist against the synthesized one, and that against the
 # patched RTL, as release 1.1's count-equiv does.
@@ -108,7 +108,65 @@ test-fast-flow: fast-route
 test-fast-floorplan: fast-place
 	$(MAKE) --no-print-directory fast-check
 
+test-fast-lanes: fast-place
+	$(MAKE) --no-print-directory fast-check-lanes
+
 test-fast-early: fast-early
 
 test-fast-equiv: fast-place
 	$(MAKE) --no-print-directory fast-equiv
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+# The grade's GDS and hand-off views come from its routed layout, as release
+# 1.1's do from the ECO layout: the same scripts, with the grade's hooks and
+# constraints, and the models' delay arcs derated as the sign-off times the
+# block.
+.PHONY: fast-gds fast-views
+
+$(FAST)/gds/inputs.stamp: $(FAST)/route/drawknife.def FORCE
+	$(call stamp,$< flow/gds.py)
+
+fast-gds: $(FAST)/gds/drawknife.gds
+$(FAST)/gds/drawknife.gds: $(FAST)/gds/inputs.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(FAST)/route/drawknife.def -rd out_file=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd top=drawknife > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep 'gds.py:' $(@D)/gds.log
+
+$(FAST)/views/inputs.stamp: $(FAST)/route/drawknife.def FORCE
+	$(call stamp,$< $(FAST_SDC) $(SHIFT_SDC) flow/settings.tcl fast/settings.tcl $(FAST_HOOKS) flow/views.tcl \
+	    flow/lef_supplies.tcl fast/views.tcl eco/count/views.tcl eco/count/derate_model.py)
+
+fast-views: $(FAST)/views/drawknife_ff.lib $(FAST)/gds/drawknife.gds
+$(FAST)/views/drawknife_ff.lib: $(FAST)/views/inputs.stamp
+	cp $(FAST)/route/drawknife.odb $(FAST)/route/drawknife.def $(@D)/
+	grep -v '^set_driving_cell' $(FAST_SDC) > $(@D)/drawknife_views.sdc
+	for corner in ss ff tt; do \
+	    FLOW_IN=$(FAST)/route FLOW_OUT=$(@D) VIEW_CORNER=$$corner \
+	        $(LAYOUT) fast/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@cat $(@D)/clock_slew_*.rpt
+	@grep -h -E 'lef_supplies:|derate_model.py:' $(@D)/views_ss.log $(@D)/views_ff.log $(@D)/views_tt.log
+	@ls -l $(@D)
+
+# --------------------------------------------------------------------------
+# Figures
+# --------------------------------------------------------------------------
+
+# The README's picture of the grade, as make layout_figure draws release
+# 1.0's, from the grade's newest routed layout as it stands (the route stage
+# writes it before extraction, also where the router left violations).
+.PHONY: fast-layout-figure
+fast-layout-figure: flow/units.tcl flow/unit_table.tcl flow/unit_image.py
+	@test -s $(FAST)/route/drawknife.def || { echo "no routed layout in $(FAST)/route"; exit 1; }
+	@mkdir -p doc/figures
+	IMAGE_DEF=$(FAST)/route/drawknife.def IMAGE_TABLE=$(FAST)/route/cell_units.txt openroad -exit -no_splash -threads 4 \
+	    flow/unit_table.tcl > $(FAST)/route/cell_units.log 2>&1 || { tail -20 $(FAST)/route/cell_units.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/unit_image.py -rd table=$(FAST)/route/cell_units.txt \
+	    -rd out_file=doc/figures/layout_fast.png > $(FAST)/route/layout_figure.log 2>&1 \
+	    || { tail -20 $(FAST)/route/layout_figure.log; exit 1; }
+	@grep 'unit_image.py:' $(FAST)/route/layout_figure.log

@@ -15,6 +15,23 @@ read_sdc $func_sdc
 
 source $flow_dir/scan_swap.tcl
 
+# Registers, clock gates and lockup latches in the grade's threshold
+# voltage (specification 13.5): each cell of the same drive and footprint.
+if {$register_vt ne ""} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^((SDF|DFF|ICG|DLL|DHL)[A-Za-z0-9]+_ASAP7_75t_)R$} $name -> stem]} continue
+        set twin [[ord::get_db] findMaster $stem$register_vt]
+        if {$twin eq "NULL"} {
+            error "no cell $stem$register_vt for [$inst getName]"
+        }
+        $inst swapMaster $twin
+        incr swapped
+    }
+    puts "Registers: $swapped cells to ${register_vt}VT"
+}
+
 # --------------------------------------------------------------------------
 # Outline: release 1.1's die and core
 # --------------------------------------------------------------------------
@@ -35,6 +52,34 @@ set dbu   [$block getDefUnits]
 
 source $flow_dir/macros.tcl
 source $fast_dir/regions.tcl
+
+# The channels between the bank columns carry each bank's read data to
+# four lanes from pins on the macros' facing edges. Where channel_density
+# is set, placement may fill each channel only to that percentage, so that
+# the wires leave the pins without detours; with channel_centre, the
+# passage between the two pairs of columns, which carries the wires
+# between the north and south bands, is held to it too.
+if {$channel_density ne ""} {
+    set channel_y1 [expr {round($middle_y * $dbu)}]
+    set channel_y2 [expr {round(($middle_y + 2 * $big_h + $flip_shift) * $dbu)}]
+    set passages {}
+    foreach pair_x [list $pair1_x $pair2_x] {
+        lappend passages [list [expr {$pair_x + $big_w}] [expr {$pair_x + $big_w + $channel_width}]]
+    }
+    if {$channel_centre} {
+        lappend passages [list [expr {$pair1_x + $pair_w}] $pair2_x]
+    }
+    foreach passage $passages {
+        set channel_x1 [expr {round([lindex $passage 0] * $dbu)}]
+        set channel_x2 [expr {round([lindex $passage 1] * $dbu)}]
+        set blockage [odb::dbBlockage_create $block $channel_x1 $channel_y1 $channel_x2 $channel_y2]
+        $blockage setSoft
+        $blockage setMaxDensity $channel_density
+        puts [format "Channel: (%.3f %.3f) (%.3f %.3f) um filled to %s%%" \
+            [expr {$channel_x1 / double($dbu)}] [expr {$channel_y1 / double($dbu)}] \
+            [expr {$channel_x2 / double($dbu)}] [expr {$channel_y2 / double($dbu)}] $channel_density]
+    }
+}
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -62,6 +62,18 @@ check_placement -verbose
 # Placed timing (SS, func)
 # --------------------------------------------------------------------------
 
+# The channels' fill limits (fast/floorplan.tcl) steer placement only, and
+# a DEF cannot carry a blockage that is both soft and partial, so they go
+# once the cells stand.
+set channel_blockages 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+        incr channel_blockages
+    }
+}
+puts "Channels: $channel_blockages fill limits removed"
+
 estimate_parasitics -placement
 source $flow_dir/report_paths.tcl
 report_late_ends $out_dir/late_ends.tsv

@@ -11,7 +11,9 @@
 # name; with units it also holds the logic that flow/units.tcl gives the
 # lane by its neighbours; with lane_logic it holds that logic less the
 # crossbar, the cells between the bank macros' read data and the first
-# registers, which stays between the banks and the lanes.
+# registers, which stays between the banks and the lanes. With none, no
+# region is made, and each lane's planned box is still kept for the
+# placed-design check.
 
 array set unit {}
 if {$lane_region_members eq "units"} {
@@ -29,12 +31,8 @@ if {$lane_region_members eq "units"} {
     foreach inst $crossbar_cells {
         unset -nocomplain unit($inst)
     }
-} elseif {$lane_region_members eq "none"} {
-    puts "Regions: none"
-    close [open $out_dir/regions.rpt w]
-    return
-} else {
-    error "lane_region_members is $lane_region_members, not registers or units"
+} elseif {$lane_region_members ne "none"} {
+    error "lane_region_members is $lane_region_members, not registers, units, lane_logic or none"
 }
 
 set core     [$block getCoreArea]
@@ -76,6 +74,18 @@ foreach lane {0 1 2 3} {
         set y2 [expr {$north ? [$core yMax] : $centre_y}]
         set x1 [expr {$west ? [$core xMin] : $centre_x}]
         set x2 [expr {$west ? $centre_x : [$core xMax]}]
+    }
+    # With no members, the lane's planned box is kept as the property
+    # region_laneN for the placed-design check, and no region steers
+    # placement.
+    if {$lane_region_members eq "none"} {
+        odb::dbStringProperty_create $block region_lane$lane "$x1 $y1 $x2 $y2"
+        set line [format "lane %d planned box (%.3f %.3f) (%.3f %.3f) um, no region" $lane \
+            [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+            [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+        puts "Regions: $line"
+        lappend region_report $line
+        continue
     }
     if {![info exists lane_cells($lane)]} {
         error "no cells found for lane $lane"

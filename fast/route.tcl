@@ -19,9 +19,10 @@ set hold_margin     2
 # less than this. Release 1.0's routed setup came out 10 to 20 ps better
 # than at global route, and the repair on extracted wires below gains more.
 # The grade's best layout is routed for its views and hand-off even while
-# it misses 625 ps (runs/015-grade-placement.rst: -67 to -81 ps after the
-# clock tree); a global route further off than this is not routed.
-set setup_start     -100
+# it misses 625 ps (runs/015-grade-placement.rst: -122 to -200 ps on
+# global routes after repair); a global route further off than this is not
+# routed.
+set setup_start     -150
 
 set filler_cells    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
                      FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
