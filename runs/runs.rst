@@ -32,7 +32,12 @@ and fill; area is the standard-cell area in um2.
    012   1749b5b   sign-off, 1.1   +3.4    0.0    +7.7    --        0      80,916  12,303  012-release-1.1.rst
    013   7a3ae0b   sign-off slack  +3.4    0.0    +8.9    --        0      80,864  12,297  013-count-eco-repair.rst
    014   d3e1fff   release, 1.1    +3.4    0.0    +8.9    --        0      80,864  12,297  014-release-1.1.rst
+   015   b651b9f   detailed route  -58.0   -639.8 +3.1    0         69     80,455  --      015-grade-placement.rst
    ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
+
+Run 015 is the 1.6 GHz grade (release 2.0) at 625 ps, timed by the flow's
+own extraction of its best routed layout, whose router left 69 faults;
+its trials are in its record.
 
 Run 002 is the placement before setup repair, and run 003 the same
 placement after repair with its first global route; hold in 003 is with
