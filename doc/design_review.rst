@@ -20,9 +20,9 @@ release 1.0's routed database), added seven (EC-1 to EC-4 and R4-1 to
 R4-3). The sign-off of the first ECO layout (run 012) and the ECO runs
 after it added three more on the ECO's method (EC-5 to EC-7). A reading
 of the 1.6 GHz grade's plan against the requirements, the plan and
-release 1.1's records added six (GR-1 to GR-6), and a reading of the
-specification's section on the grade against the requirements alone added
-fourteen (R5-1 to R5-14). Every finding is listed
+release 1.1's records added six (GR-1 to GR-6), run 015 two (GR-7 and
+GR-8), and a reading of the specification's section on the grade against
+the requirements alone added fourteen (R5-1 to R5-14). Every finding is listed
 below with its failing case, its severity, the fix now in the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their plusargs
 (``+test=NAME``); layout runs by their record in runs/.
@@ -417,6 +417,30 @@ The table below lists the findings of every reading and of the ECO runs.
        layouts side by side; specification 13.2 takes release 1.1's
        figures from run 014.
      - make fast-check-scan; make fast-check; CI's time in the README
+   * - GR-7
+     - Run 015: with each lane held in its band beside its overlay, every
+       lane's reads of all twelve banks leave the middle band through its
+       three passages, and the global route overflows by 1,365 to 2,433
+       gcell edges; the repair on those routes ends 416 to 527 ps short.
+     - serious
+     - No region steers the grade's placement; each lane's planned box
+       is kept and measured (specification 13.3). The target of lanes
+       beside their overlays stays open in tb/pending.
+     - make fast-check-lanes (fails, listed); runs/015-grade-placement.rst
+       trials E, l and bcd25g
+   * - GR-8
+     - Run 015: with the bank channels held to 25% fill, the global
+       route's repair ends 10 ps short, but the routed layout reads
+       -58.0 ps and the router leaves 29 to 79 faults on M6 over the
+       middle banks, where the crossbar and loader cells pushed out of
+       the channels wire across the banks.
+     - serious
+     - None in this release: 625 ps and a clean route stay open in
+       tb/pending with the best figure; the record names the next steps
+       (bank pins facing the passage that holds the crossbar, thinner
+       straps over the banks within the 2.44% drop).
+     - route stage of make fast-route (fails, listed as ci:test-fast-flow);
+       runs/015-grade-placement.rst section 4
    * - R5-1
      - The X-stage source and rate registers end the bank read (-51.6 ps
        at 625 ps) and start the X-stage paths into the update register

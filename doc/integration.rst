@@ -389,3 +389,41 @@ ECO's final netlist, are listed below.
 Chains 1 to 8 changed polarity against release 1.0, because each took an
 odd number of flops (21). The tester's expected shift data must change with
 them.
+
+12 Release 2.0, the 1.6 GHz grade (not signed off)
+==================================================
+
+Release 2.0 is meant as a drop-in for release 1.1 at 625 ps: the same
+ports, pins, pin order and outline, with clk at 625 ps
+(constraints/fast_func.sdc). It is not signed off, and nothing of it is
+handed off: its routed layout misses 625 ps by 58.0 ps in the flow's own
+extraction and its detailed route leaves 69 faults, so it has no GDS, no
+views, no static IR drop and no power figure (runs/015-grade-placement.rst).
+The SoC stays on release 1.1 at 680 ps.
+
+12.1 Scan chains
+----------------
+
+The grade's chains are stitched anew by release 1.0's stitcher on its own
+placement, so their order differs from release 1.1's and test patterns
+must be generated from the grade's netlist. The chains of the grade's best
+routed layout (run 015), with their lengths from its scan report and their
+polarity from make fast-check-scan on its routed netlist, are listed
+below; they hold only for that layout.
+
+.. table:: Scan chains, release 2.0 (run 015, not signed off)
+
+   ======  =====  =============  =========
+   Chains  Flops  Clocks         Polarity
+   ======  =====  =============  =========
+   0       1248   pclk then clk  true
+   1 - 11  1247   clk            inverting
+   ======  =====  =============  =========
+
+12.2 IR-drop share, power and views
+-----------------------------------
+
+None is measured: the sign-off's IR and power analyses and the views need
+a clean routed layout. The grade's limits hold the static drop at 2.44%
+per rail (design review GR-5), so that the chip's share of section 7.3 is
+unchanged when a layout of the grade closes.

@@ -796,31 +796,43 @@ sign-off's frozen check compares them with that database again. The
 macros stand as in section 8.2, placed by the same script on the same
 core.
 
-Each lane has a placement region in its half of its band, beside its
-overlay, as section 8 plans it: lanes 0 and 1 in the north band and
-lanes 2 and 3 in the south band, west and east of the core's centre line.
-The region is found by query: the overlay's box gives the corner, the
-bank macros give the inner edge of the band and the core's centre line
-parts the two lanes. Each region is about 3,800 um2. It holds the lane's
-registers and the logic that the unit table of the layout figure gives
-the lane (flow/units.tcl), less the crossbar: the cells between the bank
-macros' read data and the first registers, which stay free between the
-banks and the lanes. The X-stage registers are lane registers, so they
-stand in the region beside the update register, and the crossbar's last
-levels stand at the band's inner edge.
+Each lane has a planned box in its half of its band, beside its overlay,
+as section 8 plans it: lanes 0 and 1 in the north band and lanes 2 and 3
+in the south band, west and east of the core's centre line. The box is
+found by query: the overlay's box gives the corner, the bank macros give
+the inner edge of the band and the core's centre line parts the two
+lanes; each is about 3,800 um2. A placement region in that box, holding
+the lane's registers and the logic that the unit table of the layout
+figure gives the lane (flow/units.tcl) less the crossbar, was the plan.
+Run 015 (runs/015-grade-placement.rst) found that every layout with the
+lanes held there overflows the global route by 1,365 to 2,433 gcell edges
+in the passage between the two pairs of bank columns: each lane reads all
+twelve banks, whose pins face the channels of the middle band, and with
+the lanes in the bands all read data must leave the middle band through
+its three passages. The repair on those routes ended 416 to 527 ps short.
+So no region steers the grade's placement; the lanes spread over the
+channels as in release 1.0, each lane's planned box is kept in the
+database as a property, and the placed-design check measures each lane's
+registers against it (make fast-check-lanes). That target is open.
 
-The placer closes a region with members to every other cell, and the
-buffers of repair and of the clock tree join no group, so the regions
-steer global placement only. They are removed before repair, and each
-region's box stays in the database as a property, against which the
-placed-design check measures the lane's spread. The grade's utilization
-is stated by that check from the placed layout.
+Placement keeps the two channels between the bank columns, where the
+banks' read and write pins face each other, to 25% fill by soft
+blockages, and places at a target density of 0.62 in place of release
+1.0's 0.72. With the channels full of cells the read and write wires left
+the pins around them, with detours up to twice the distance, and the
+global route read wire delays of 1,000 to 5,000 ps per mm on the bank
+reads into the lanes' source registers and on the loader's write data.
+With both settings the repair on global routes ended 12.9 ps short, on
+port paths from load_valid alone, where the same flow without them ended
+122.7 ps short (run 015). The passage between the two pairs is left to
+the placer: held to 25% too, it pushed the north-south wires elsewhere
+and cost 48 ps.
 
 The port paths of section 13.2 end at the state loader's write, phase and
 count registers and at the result merge's result and buffer registers.
 These registers also start paths into the banks and are fed from every
-lane, so they are moved toward their pins only where the placed timing
-shows margin on their inner side.
+lane, so the grade leaves them to the timing-driven placer; no script
+moves them toward their pins.
 
 13.4 Clock tree
 ---------------
@@ -828,15 +840,17 @@ shows margin on their inner side.
 The clock tree is built with the method of section 8.5: the register tree
 of clk first, with the macros' clock pins off it, then each macro on a
 leaf buffer of its own fed 15 ps ahead of the registers' mean arrival.
-Insertion delay is 250 to 290 ps at SS, so the 5% early derate on the
-parts of launch and capture paths that are not shared costs up to 29 ps;
-the X-stage and update registers of one lane, placed together in its
-region, share their branches down to the last levels, which keeps that
-cost small on the loop and on the X-stage paths. The tree is bounded to
-30 ps of skew. The macros' 15 ps lead is the only skew given on purpose;
-it shortens the bank read and eats into the macros' own hold, which the
-flow repairs at FF in both modes with the registers' hold, as in release
-1.0.
+Insertion delay is about 300 ps at SS, so the 5% early derate on the parts
+of launch and capture paths that are not shared costs up to 30 ps. The
+grade's tree is bounded to 15 ps of skew (fast/settings.tcl), where
+release 1.0's is bounded to 30 ps: under the wider bound, neighbouring
+registers on the lanes' deepest paths met up to 37 ps of skew against
+them. The macros' 15 ps lead is the only skew given on purpose; it
+shortens the bank read and eats into the macros' own hold, which the flow
+repairs at FF in both modes with the registers' hold, as in release 1.0.
+The tree tool's own skew on purpose (for late inputs, or spent on data
+paths) gained nothing on the grade's worst ends in run 015 and is not
+used.
 
 13.5 Update loop and register sizing
 ------------------------------------
@@ -847,7 +861,10 @@ reading of each path. In release 1.1 the loop starts at an SDFHx1 register
 that drives ten loads with 136 ps of clock-to-output, so the grade lets
 repair size the scan flops (SDFH and SDFL, x1 to x4) after they are
 swapped in, where release 1.0 held them at the synthesized drive. The
-loop stays one cycle with no exception, and the loop check also times the
+registers keep synthesis's threshold voltage: with every register, clock
+gate and lockup latch swapped to LVT, the placed timing gained, but the
+global route read 16 to 76 ps worse after repair in each of four pairs of
+trials (run 015). The loop stays one cycle with no exception, and the loop check also times the
 X-stage registers into the update register (design review GR-1).
 
 13.6 Power grid
@@ -890,4 +907,9 @@ reset run, the loop check and the SLVT share. The views are those of
 release 1.1 (GDS, LEF, Liberty at SS and FF with the sign-off's derates,
 netlist, SPEF and SDC), made from the grade's layout and read back once.
 The testbench runs at 0.625 ns (+period_ns), so throughput, burst and
-latency and the power workload are measured at the grade's clock.
+latency and the power workload are measured at the grade's clock. Run 015
+left the grade with no layout that routes clean (runs/015-grade-placement.rst):
+its best routed layout reads -58.0 ps of setup in the flow's extraction and
+its router leaves 69 faults, so the views, the sign-off run and the own
+checks that need extracted wires were not made, and the grade is not
+signed off.
