@@ -326,14 +326,17 @@ FAST_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
 # Release 1.0's layout is rebuilt, the 1.1 ECO applied to it, the grade laid
 # out from synthesis, and the three are signed off one after the other,
 # each followed by the own checks. Every step runs even when one before it
-# failed. The three layouts' stages may build side by side under make -j.
-signoff: gds views count-cases count-gds count-views fast-gds fast-views
+# failed; the grade's layout and views are built inside the recipe, so that
+# a grade whose route does not close stops only its own sign-off.
+signoff: gds views count-cases count-gds count-views
 	@status=0; \
 	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	signoff run signoff/drawknife_count.toml -j 8 $(COUNT_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory count-check-own || status=1; \
-	signoff run signoff/drawknife_fast.toml -j 8 $(FAST_SIGNOFF_FLAGS) || status=1; \
+	if $(MAKE) --no-print-directory fast-gds fast-views; then \
+	    signoff run signoff/drawknife_fast.toml -j 8 $(FAST_SIGNOFF_FLAGS) || status=1; \
+	else echo "signoff: the grade's layout or views could not be built; drawknife_fast not run"; status=1; fi; \
 	$(MAKE) --no-print-directory fast-check-own || status=1; \
 	exit $$status
 
