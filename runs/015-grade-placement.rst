@@ -149,8 +149,9 @@ density 0.62, synthesis's registers, the tree bounded to 15 ps
 4 Routed layouts
 ================
 
-The route stage (fast/route.tcl) ran to its end on five layouts, on six
-threads in about 16 minutes each. None closed its detailed route, so the
+The route stage (fast/route.tcl) ran to its end on six layouts, on six
+threads in about 16 minutes each (ncd25g here with the fill limits removed
+after placement, as in the kept flow; its global route read -33.7 ps). None closed its detailed route, so the
 stage stopped at extraction each time (RCX-0577: the extractor keeps no
 parasitics of a layout with faults). Where the router's last call left
 the layout, repair_routed_timing first timed it on its own extraction;
@@ -164,6 +165,7 @@ those figures are below (ps at SS, func; hold at FF).
    kept    -58.0 (TNS -639.8)        +3.1             69      M6 shorts over AV1 bank 3
    ncd25   -60.8 (TNS -879.7)        +3.0             52      M6 shorts over AV1 bank 5
    w28     -91.9 (TNS -23,177.0)     +1.8             79      --
+   ncd25g  -237.8 (TNS -6,378.1)     -0.4             116     --
    nd      --                        --               514     centre passage, south mouth
    n       --                        --               2,533   --
    ======  ========================  ===============  ======  ==============================
@@ -187,13 +189,24 @@ fault and routing them again left 87 (2,675 nets and 101 on the kept
 layout). These two were scratch sessions on the routed databases, not
 committed.
 
+CI's run of the grade's flow from a clean clone of commit b651b9f (make
+test, 34 minutes in all, 30 of them in the grade's group) rebuilt the kept
+layout to the same figures: -10.0 ps on the global route, -58.007 ps
+routed, 69 faults.
+
 The kept layout's placed-design check passes (make fast-check: 70.06%
 utilization of the core, 12 chains of 1,247 or 1,248 flops); its lanes
 lie 48 to 50% inside their planned boxes (make fast-check-lanes fails);
 27.5% of its 80,455 cells are SLVT (make fast-check-layout-figures); its
 routed netlist is proved equal to release 1.1's patched RTL by way of the
 synthesized netlist (make fast-equiv, both jobs exit 0); the early
-sign-off of its placed layout passes its five checks.
+sign-off of its placed layout passes its five checks; scan shifts through
+all 12 chains of its routed netlist (make fast-check-scan: chain 0 true,
+chains 1 to 11 inverting) and every control output is known after reset
+(make fast-check-reset). The loop check fails, since the extractor keeps
+no parasitics of a layout with faults (make fast-check-loop, RCX-0577).
+make fast-gds and make fast-views have not run, for the same reason, so
+fast/views.tcl is untried.
 
 5 Attempts and what is open
 ===========================
