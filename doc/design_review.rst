@@ -431,7 +431,7 @@ The table below lists the findings of every reading and of the ECO runs.
    * - GR-8
      - Run 015: with the bank channels held to 25% fill, the global
        route's repair ends 10 ps short, but the routed layout reads
-       -58.0 ps and the router leaves 29 to 79 faults on M6 over the
+       -58.0 ps and the router leaves 29 to 116 faults on M6 over the
        middle banks, where the crossbar and loader cells pushed out of
        the channels wire across the banks.
      - serious

@@ -220,7 +220,7 @@ Three different attempts at 625 ps were made, each recorded above:
    pre scripts): -122.7 ps at best after the global route's repair.
 3. The bank channels held to a fill and a lower density (nc, nc25, nc15,
    ncd25, ncd25g, kept, ncd35, w28, w30): -10.0 ps after the global
-   route's repair, -58.0 ps routed and extracted, with 29 to 79 router
+   route's repair, -58.0 ps routed and extracted, with 29 to 116 router
    faults over the middle banks.
 
 625 ps stays open, with the best figure -58.0 ps (kept layout, flow's
