@@ -51,6 +51,29 @@ set dbu   [$block getDefUnits]
 # --------------------------------------------------------------------------
 
 source $flow_dir/macros.tcl
+
+# With bank_pins_centre, the two middle columns of AV1 banks (banks 2 and 3
+# west of the centre, 4 and 5 east of it) are turned so that their pins
+# face the passage between the pairs, each on the same box: the outer
+# columns keep their channels. Each macro keeps its row (lower or upper)
+# and its upside-down flip.
+if {$bank_pins_centre} {
+    foreach {index orient} {2 R180 3 MY 4 MX 5 R0} {
+        set inst [lindex $av1_banks $index]
+        set box  [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        set moved [$inst getBBox]
+        if {[$moved xMin] != $x || [$moved yMin] != $y} {
+            $inst setLocation [expr {2 * $x - [$moved xMin]}] [expr {2 * $y - [$moved yMin]}]
+        }
+        $inst setPlacementStatus FIRM
+        puts "Banks: [$inst getName] turned $orient at ([expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}])"
+    }
+}
 source $fast_dir/regions.tcl
 
 # The channels between the bank columns carry each bank's read data to

@@ -34,6 +34,9 @@ set lane_region_members none
 set channel_density 25
 set channel_centre  0
 
+# Whether the middle bank columns face the centre passage (fast/floorplan.tcl).
+set bank_pins_centre 0
+
 # Target density of global placement, below release 1.0's 0.72: the
 # grade's repair and tree add more cells, and at 0.62 the global route's
 # repair closed to within 13 ps where 0.72 left 45 ps (run 015).

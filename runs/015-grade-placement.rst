@@ -68,6 +68,7 @@ overflow. Slack and TNS are in ps at SS, func mode.
    ncd35   none         35       0.62  syn   skew 15                -20.8 / -247    -80.6 / -7,851   --         -81.4              0
    w28     none         25, 28   0.62  syn   skew 15                -68.3 / -11,919 -86.4 / -15,926  --         -96.8              0
    w30     none         25, 30   0.62  syn   skew 15                -37.1 / -2,935  -45.9 / -3,785   --         -32.9              0
+   p15     none         --, 15   0.62  syn   skew 15                -45.7 / -3,706  -83.8 / -341     --         -96.6              0
    ======  ===========  =======  ====  ====  =====================  ==============  ===============  =========  =================  ========
 
 E is the plan of specification 13.3 as first written (regions of the
@@ -89,7 +90,11 @@ removes them once placement is legal; "kept" is fast/settings.tcl as
 committed, built with no trial file, and ncd35, w28 and w30 were run that
 way too. In w28 and w30 the second figure of the channel column is
 channel_width, the width of the two channels (25 um in release 1.0),
-which narrows the passages at the edges and in the centre. Their global
+which narrows the passages at the edges and in the centre. In p15 the two
+middle bank columns are turned so that their pins face the centre passage
+(bank_pins_centre in fast/floorplan.tcl), the channels, each now serving
+one column, are 15 um wide, and the centre passage takes 60% of the free
+width (34.6 um), with no fill limit. Their global
 route figures are those of the route stage after its repair. The global route of the
 pre_wide and pre_layers scripts of tools/trials on trial n's tree
 (set_opt_config -wide_late_nets 2; routing layers M4 to M7 on the 6,368
@@ -183,7 +188,10 @@ whose banks face the channels, so their wires to the bank pins cross the
 banks. Widening the channels to 28 and 30 um did not close the route
 either (w28, 79 faults; w30 stopped with 125 left at its 39th count), nor
 did holding the fill to 35% (ncd35, stopped after its global route read
--81.4 ps). A second detailed_route call on ncd25's layout left 32 of 29
+-81.4 ps). Turning the middle columns to face the centre passage, where
+the crossbar stands (p15), gave up 87 ps on the global route (-96.6 ps)
+and did not route either: it was stopped at its 55th count with 596
+violations, most where bank 5's lowest pins meet the south band. A second detailed_route call on ncd25's layout left 32 of 29
 faults; ripping up the 2,830 nets whose wires' bounding boxes come within 0.5 um of a
 fault and routing them again left 87 (2,675 nets and 101 on the kept
 layout). These two were scratch sessions on the routed databases, not
@@ -218,8 +226,8 @@ Three different attempts at 625 ps were made, each recorded above:
 2. The lanes free, with the means of the tree, threshold voltage, routing
    layers and wide nets (n, nl, nlu, ncp, nd, ndl, nc25i, nc25u and the
    pre scripts): -122.7 ps at best after the global route's repair.
-3. The bank channels held to a fill and a lower density (nc, nc25, nc15,
-   ncd25, ncd25g, kept, ncd35, w28, w30): -10.0 ps after the global
+3. The bank channels held to a fill and a lower density, then widened or
+   turned (nc, nc25, nc15, ncd25, ncd25g, kept, ncd35, w28, w30, p15): -10.0 ps after the global
    route's repair, -58.0 ps routed and extracted, with 29 to 116 router
    faults over the middle banks.
 
@@ -228,9 +236,10 @@ extraction) and the cause in section 4: the bank reads into the lanes'
 source registers and the loader's writes cross the die through channels
 and over banks that do not hold their cells and wires, and the routed
 wires read 48 ps slower than the global route foretold. Next steps that
-the findings point to: bank pins and logic on the same side of each
-channel (macro orientation facing the passage that holds the crossbar),
-thinner supply straps over the banks within the 2.44% drop, and the
-crossbar's muxes kept beside the bank pins. tb/pending lists the misses.
+the findings point to: thinner supply straps over the banks within the
+2.44% drop, the crossbar's muxes kept beside the bank pins by a region of
+their own, and a floorplan with fewer, shorter bank-to-lane reads (the
+banks of a lane's most frequent reads beside it), which the requirements'
+crossbar leaves open. tb/pending lists the misses.
 The grade has no GDS, views, sign-off run or own checks of a routed
 layout, since no layout routes clean.
