@@ -227,8 +227,8 @@ Three different attempts at 625 ps were made, each recorded above:
    layers and wide nets (n, nl, nlu, ncp, nd, ndl, nc25i, nc25u and the
    pre scripts): -122.7 ps at best after the global route's repair.
 3. The bank channels held to a fill and a lower density, then widened or
-   turned (nc, nc25, nc15, ncd25, ncd25g, kept, ncd35, w28, w30, p15): -10.0 ps after the global
-   route's repair, -58.0 ps routed and extracted, with 29 to 116 router
+   turned (nc, nc25, nc15, ncd25, ncd25g, kept, ncd35, w28, w30, p15):
+   -10.0 ps after the global route's repair, -58.0 ps routed and extracted, with 29 to 116 router
    faults over the middle banks.
 
 625 ps stays open, with the best figure -58.0 ps (kept layout, flow's
@@ -237,9 +237,7 @@ source registers and the loader's writes cross the die through channels
 and over banks that do not hold their cells and wires, and the routed
 wires read 48 ps slower than the global route foretold. Next steps that
 the findings point to: thinner supply straps over the banks within the
-2.44% drop, the crossbar's muxes kept beside the bank pins by a region of
-their own, and a floorplan with fewer, shorter bank-to-lane reads (the
-banks of a lane's most frequent reads beside it), which the requirements'
-crossbar leaves open. tb/pending lists the misses.
+2.44% drop, and the crossbar's muxes kept beside the bank pins by a
+region of their own. tb/pending lists the misses.
 The grade has no GDS, views, sign-off run or own checks of a routed
 layout, since no layout routes clean.
