@@ -38,3 +38,16 @@ define equiv_check
 	    [ $$status -eq 0 ] || exit $$status; \
 	done
 endef
+
+# $(1) is the run folder by its real path and $(2) release 1.1's RTL, which
+# the grade's synthesized netlist in $(1)/in is proved against.
+define equiv_rtl_check
+	gatesyn ref --top drawknife $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)) \
+	    --blackbox fakeram7_64x256 --blackbox fakeram7_64x28 --remove-port scan_out \
+	    -o $(1)/in/ref_release.v $(2) > $(1)/ref_release.log 2>&1 || { tail -20 $(1)/ref_release.log; exit 1; }
+	for lib in $(EQUIV_LIBS) $(EQUIV_MACRO_LIBS); do zcat -f $$lib > $(1)/in/lib/$$(basename $$lib .gz); done
+	cp tools/equiv_rtl.yaml $(1)/
+	(cd $(1) && eqcheck --config equiv_rtl.yaml > rtl.out 2>&1); status=$$?; \
+	echo "equiv_rtl.yaml: exit $$status"; tail -2 $(1)/rtl.out; \
+	[ $$status -eq 0 ]
+endef
