@@ -275,19 +275,24 @@ if {$part ne "layout"} {
         set spread [format "(%.3f %.3f) (%.3f %.3f)" [um $x1] [um $y1] [um $x2] [um $y2]]
         set count [llength $registers($lane)]
 
-        # The region's boxes, from the database's region or, once the flow has
-        # removed it after global placement, from the block's property
-        # region_laneN ("x1 y1 x2 y2" in database units).
+        # The boxes of the lane's region and of its X stage's, from the
+        # database's regions or, once the flow has removed them after global
+        # placement, from the block's properties region_laneN and region_xN
+        # (the corners of each box in database units).
         set boxes {}
-        set region [$block findRegion lane$lane]
-        if {$region ne "NULL"} {
-            foreach boundary [$region getBoundaries] {
-                lappend boxes [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+        foreach name [list lane$lane x$lane] {
+            set region [$block findRegion $name]
+            if {$region ne "NULL"} {
+                foreach boundary [$region getBoundaries] {
+                    lappend boxes [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+                }
+                continue
             }
-        } else {
-            set property [odb::dbStringProperty_find $block region_lane$lane]
+            set property [odb::dbStringProperty_find $block region_$name]
             if {$property ne "NULL" && $property ne ""} {
-                lappend boxes [$property getValue]
+                foreach {x1 y1 x2 y2} [$property getValue] {
+                    lappend boxes [list $x1 $y1 $x2 $y2]
+                }
             }
         }
         if {![llength $boxes]} {
@@ -335,6 +340,49 @@ if {$part ne "layout"} {
                     $lane $amount $side $lane]
             }
         }
+    }
+    puts ""
+
+    # --------------------------------------------------------------------------
+    # Region fill
+    # --------------------------------------------------------------------------
+
+    # Each region's boxes, as the floorplan made them, and the area of the
+    # standard cells whose centres stand in them now, whatever their group.
+    set fills {}
+    foreach property [odb::dbProperty_getProperties $block] {
+        if {![regexp {^region_(.+)$} [$property getName] -> name]} continue
+        set corners [$property getValue]
+        if {[llength $corners] == 0 || [llength $corners] % 4} {
+            miss "region $name: its boxes cannot be read from \"$corners\""
+            continue
+        }
+        lappend fills $name $corners
+    }
+    if {![llength $fills]} {
+        miss "the database has no region boxes"
+    }
+    puts [format "%-8s %10s %10s %7s" region "box um2" "cells um2" fill]
+    foreach {name corners} $fills {
+        set box_area 0.0
+        foreach {x1 y1 x2 y2} $corners {
+            set box_area [expr {$box_area + ($x2 - $x1) * double($y2 - $y1) / ($dbu * $dbu)}]
+        }
+        set filled 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] ne "CORE"} continue
+            set box [$inst getBBox]
+            set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach {x1 y1 x2 y2} $corners {
+                if {$cx >= $x1 && $cx < $x2 && $cy >= $y1 && $cy < $y2} {
+                    set filled [expr {$filled + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+                    break
+                }
+            }
+        }
+        puts [format "%-8s %10.1f %10.1f %6.1f%%" $name $box_area $filled [expr {100 * $filled / $box_area}]]
     }
     puts ""
 

@@ -14,9 +14,9 @@ FAST_CHECKS_OUT ?= $(FAST)/checks
 # Own checks on the grade's layout
 # --------------------------------------------------------------------------
 
-# The grade's RTL is release 1.1's patched copy, and its scan chains are
+# The grade's RTL is its own patched copy of release 1.1's, and its scan chains are
 # recorded at placement.
-FAST_CHECKS = FINAL_DB=$(FAST_DB) RTL_DIR=$(COUNT_SRC)/rtl SCAN_CHAINS=$(FAST_CHAINS) \
+FAST_CHECKS = FINAL_DB=$(FAST_DB) RTL_DIR=$(FAST_SRC)/rtl SCAN_CHAINS=$(FAST_CHAINS) \
               CHECK_SYNTH=$(FAST_NETLIST) CHECKS_OUT=$(FAST_CHECKS_OUT) FUNC_SDC=$(FAST_SDC)
 
 .PHONY: fast-check-own fast-check-scan fast-check-reset fast-check-loop fast-check-layout-figures

@@ -1,32 +1,33 @@
 {
   "top": "drawknife",
   "files": [
-    "build/count/src/rtl/apb_regs.sv",
-    "build/count/src/rtl/av1_cost.sv",
-    "build/count/src/rtl/av1_interval.sv",
-    "build/count/src/rtl/av1_rate.sv",
-    "build/count/src/rtl/av1_update.sv",
-    "build/count/src/rtl/bank_arbiter.sv",
-    "build/count/src/rtl/bank_crossbar.sv",
-    "build/count/src/rtl/clock_gate.sv",
-    "build/count/src/rtl/core_regs.sv",
-    "build/count/src/rtl/cost_accumulator.sv",
-    "build/count/src/rtl/desc_dispatch.sv",
-    "build/count/src/rtl/drawknife.sv",
-    "build/count/src/rtl/hevc_cost_table.sv",
-    "build/count/src/rtl/hevc_state_update.sv",
-    "build/count/src/rtl/lane.sv",
-    "build/count/src/rtl/lane_fifo.sv",
-    "build/count/src/rtl/log2_table.sv",
-    "build/count/src/rtl/prefix_adder.sv",
-    "build/count/src/rtl/reset_sync.sv",
-    "build/count/src/rtl/result_merge.sv",
-    "build/count/src/rtl/sram_64x256.sv",
-    "build/count/src/rtl/sram_64x28.sv",
-    "build/count/src/rtl/state_loader.sv",
-    "build/count/src/rtl/sync_2ff.sv",
-    "build/count/src/rtl/tag_array.sv",
-    "build/count/src/rtl/token_arbiter.sv"
+    "build/fast/src/rtl/apb_regs.sv",
+    "build/fast/src/rtl/av1_cost.sv",
+    "build/fast/src/rtl/av1_interval.sv",
+    "build/fast/src/rtl/av1_rate.sv",
+    "build/fast/src/rtl/av1_update.sv",
+    "build/fast/src/rtl/bank_arbiter.sv",
+    "build/fast/src/rtl/bank_crossbar.sv",
+    "build/fast/src/rtl/bank_slice.sv",
+    "build/fast/src/rtl/clock_gate.sv",
+    "build/fast/src/rtl/core_regs.sv",
+    "build/fast/src/rtl/cost_accumulator.sv",
+    "build/fast/src/rtl/desc_dispatch.sv",
+    "build/fast/src/rtl/drawknife.sv",
+    "build/fast/src/rtl/hevc_cost_table.sv",
+    "build/fast/src/rtl/hevc_state_update.sv",
+    "build/fast/src/rtl/lane.sv",
+    "build/fast/src/rtl/lane_fifo.sv",
+    "build/fast/src/rtl/log2_table.sv",
+    "build/fast/src/rtl/prefix_adder.sv",
+    "build/fast/src/rtl/reset_sync.sv",
+    "build/fast/src/rtl/result_merge.sv",
+    "build/fast/src/rtl/sram_64x256.sv",
+    "build/fast/src/rtl/sram_64x28.sv",
+    "build/fast/src/rtl/state_loader.sv",
+    "build/fast/src/rtl/sync_2ff.sv",
+    "build/fast/src/rtl/tag_array.sv",
+    "build/fast/src/rtl/token_arbiter.sv"
   ],
   "inc": [],
   "clocks": [

@@ -4,25 +4,46 @@
 # ==========================================================================
 
 FAST           := $(BUILD)/fast
+FAST_SRC       := $(FAST)/src
+FAST_PATCHES   := $(sort $(wildcard fast/*.patch))
+FAST_RTL        = $(addprefix $(FAST_SRC)/,$(sort $(RTL) rtl/bank_slice.sv))
 FAST_SDC       := constraints/fast_func.sdc
 FAST_SYNTH     := tools/fast_synth.tcl $(SYNTH_SCRIPT)
 FAST_HOOKS     := tools/fast_hooks.tcl
 FAST_COMMON    := $(FLOW_COMMON) fast/load.tcl fast/settings.tcl tools/layout_hooks.tcl $(FAST_HOOKS)
-FAST_FLOORPLAN := fast/floorplan.tcl fast/regions.tcl fast/crossbar_cone.tcl fast/pins.tcl flow/units.tcl \
+FAST_FLOORPLAN := fast/floorplan.tcl fast/regions.tcl fast/field.tcl fast/crossbar_cone.tcl fast/pins.tcl flow/units.tcl \
                   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 FAST_PLACE     := fast/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/report_paths.tcl
 FAST_SCENES    := flow/settings.tcl fast/settings.tcl flow/corners.tcl flow/modes.tcl flow/rc.tcl \
                   flow/supplies.tcl tools/layout_hooks.tcl $(FAST_HOOKS) $(FAST_SDC) $(SHIFT_SDC)
 FAST_STAGE      = FLOW_HOOKS=$(FAST_HOOKS) /usr/bin/time -f '%e' -o $(@D)/runtime.txt
 
-.PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route
+.PHONY: fast-sources fast-synth fast-floorplan fast-place fast-cts fast-route
+
+# --------------------------------------------------------------------------
+# Patched sources
+# --------------------------------------------------------------------------
+
+# The grade's RTL is release 1.1's patched copy with the grade's own
+# patches on top, so that rtl/ and the copy of release 1.1 stay as they are.
+# The testbench and model stay release 1.1's.
+$(FAST)/sources.stamp: $(COUNT_SRC)/patched FORCE
+	$(call stamp,$(COUNT_RTL) $(FAST_PATCHES))
+
+fast-sources: $(FAST_SRC)/patched
+$(FAST_SRC)/patched: $(FAST)/sources.stamp
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r $(COUNT_SRC)/rtl $(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SRC) < $$patch || exit 1; done
+	@touch $@
 
 # --------------------------------------------------------------------------
 # Stamps
 # --------------------------------------------------------------------------
 
-$(FAST)/synth/inputs.stamp: $(COUNT_SRC)/patched FORCE
-	$(call stamp,$(COUNT_RTL) $(FAST_SDC) $(FAST_SYNTH) tools/tools.mk)
+$(FAST)/synth/inputs.stamp: $(FAST_SRC)/patched FORCE
+	$(call stamp,$(FAST_RTL) $(FAST_SDC) $(FAST_SYNTH) tools/tools.mk)
 
 $(FAST)/floorplan/inputs.stamp: $(FAST)/synth/drawknife.v FORCE
 	$(call stamp,$< $(FAST_SDC) $(FAST_COMMON) $(FAST_FLOORPLAN))
@@ -42,7 +63,7 @@ $(FAST)/route/inputs.stamp: $(FAST)/cts/drawknife.def FORCE
 
 fast-synth: $(FAST)/synth/drawknife.v
 $(FAST)/synth/drawknife.v: $(FAST)/synth/inputs.stamp
-	$(SYNTHESIS) tools/fast_synth.tcl $(@D) $(FAST_SDC) $(COUNT_RTL) > $(@D)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/fast_synth.tcl $(@D) $(FAST_SDC) $(FAST_RTL) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log
 
@@ -97,7 +118,19 @@ fast-equiv: $(FAST)/place/drawknife.def
 	FLOW_NETLIST=$(FAST)/synth/drawknife.v FLOW_OUT=$(FAST_EQUIV)/in/synth.v \
 	    $(LAYOUT) flow/equiv_netlist.tcl > $(FAST_EQUIV)/synth_netlist.log 2>&1 || { tail -20 $(FAST_EQUIV)/synth_netlist.log; exit 1; }
 	cp -r $(FAST)/synth/stages $(FAST_EQUIV)/in/stages
-	$(call equiv_check,$(realpath $(FAST))/equiv,$(COUNT_RTL))
+	$(call equiv_check,$(realpath $(FAST))/equiv,$(FAST_RTL))
+
+# The grade's synthesized netlist against release 1.1's RTL. With
+# fast-equiv's proof of the same netlist against the grade's RTL, this shows
+# that the crossbar slices change only logic within one stage.
+.PHONY: fast-equiv-rtl
+fast-equiv-rtl: $(FAST)/synth/drawknife.v
+	rm -rf $(FAST)/equiv_rtl
+	mkdir -p $(FAST)/equiv_rtl/in/lib
+	FLOW_NETLIST=$< FLOW_OUT=$(FAST)/equiv_rtl/in/synth.v \
+	    $(LAYOUT) flow/equiv_netlist.tcl > $(FAST)/equiv_rtl/netlist.log 2>&1 || { tail -20 $(FAST)/equiv_rtl/netlist.log; exit 1; }
+	cp -r $(FAST)/synth/stages $(FAST)/equiv_rtl/in/stages
+	$(call equiv_rtl_check,$(realpath $(FAST))/equiv_rtl,$(COUNT_RTL))
 
 # The sign-off's constraint and tap checks on the placed layout.
 fast-early: $(FAST)/place/drawknife.def
@@ -115,6 +148,23 @@ test-fast-early: fast-early
 
 test-fast-equiv: fast-place
 	$(MAKE) --no-print-directory fast-equiv
+
+# --------------------------------------------------------------------------
+# Track budget
+# --------------------------------------------------------------------------
+
+# Routing demand against free tracks across the bank field, and each lane's
+# bank read wire, from the placed layout or any other database in TRACK_DB.
+TRACK_DB       ?= $(FAST)/place/drawknife.odb
+TRACK_BUDGET   := $(FAST)/track_budget
+
+.PHONY: fast-track-budget
+fast-track-budget:
+	@mkdir -p $(TRACK_BUDGET)
+	TRACK_DB=$(TRACK_DB) TRACK_REPORT=$(TRACK_BUDGET)/track_budget.rpt \
+	    $(LAYOUT) fast/track_budget.tcl > $(TRACK_BUDGET)/track_budget.log 2>&1 \
+	    || { tail -20 $(TRACK_BUDGET)/track_budget.log; exit 1; }
+	@cat $(TRACK_BUDGET)/track_budget.rpt
 
 # --------------------------------------------------------------------------
 # Views
@@ -170,3 +220,24 @@ fast-layout-figure: flow/units.tcl flow/unit_table.tcl flow/unit_image.py
 	    -rd out_file=doc/figures/layout_fast.png > $(FAST)/route/layout_figure.log 2>&1 \
 	    || { tail -20 $(FAST)/route/layout_figure.log; exit 1; }
 	@grep 'unit_image.py:' $(FAST)/route/layout_figure.log
+
+# --------------------------------------------------------------------------
+# IR estimate
+# --------------------------------------------------------------------------
+
+# Static drop of both rails on a placed layout at SS, vectorless, fed at
+# the sign-off's M9 points: for comparing grids on one placement, while the
+# sign-off judges the drop on its workload.
+.PHONY: fast-ir-estimate
+
+FAST_FLOORPLAN += fast/pdn.tcl
+FAST_IR_DB     ?= $(FAST)/place/drawknife.odb
+FAST_IR_OUT    ?= $(FAST)/ir_estimate
+FAST_IR_FEED   ?=
+
+fast-ir-estimate:
+	mkdir -p $(FAST_IR_OUT)
+	FLOW_HOOKS=$(FAST_HOOKS) IR_DB=$(FAST_IR_DB) IR_SOURCES=$(FAST_IR_FEED) FLOW_OUT=$(FAST_IR_OUT) \
+	    $(LAYOUT) fast/ir_estimate.tcl > $(FAST_IR_OUT)/ir_estimate.log 2>&1 \
+	    || { tail -20 $(FAST_IR_OUT)/ir_estimate.log; exit 1; }
+	@cat $(FAST_IR_OUT)/ir_estimate.rpt

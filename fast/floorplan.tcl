@@ -74,8 +74,6 @@ if {$bank_pins_centre} {
         puts "Banks: [$inst getName] turned $orient at ([expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}])"
     }
 }
-source $fast_dir/regions.tcl
-
 # The channels between the bank columns carry each bank's read data to
 # four lanes from pins on the macros' facing edges. Where channel_density
 # is set, placement may fill each channel only to that percentage, so that
@@ -120,11 +118,18 @@ foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] { $bpin setPlacementStatus FIRM }
 }
 
+# The lanes' regions, some of which stand at their pins
+source $fast_dir/regions.tcl
+
 # --------------------------------------------------------------------------
 # Power grid, utilization
 # --------------------------------------------------------------------------
 
-source $flow_dir/pdn.tcl
+switch -exact $grid_over_macros {
+    thinned { source $fast_dir/pdn.tcl }
+    dense   { source $flow_dir/pdn.tcl }
+    default { error "grid_over_macros is $grid_over_macros, not thinned or dense" }
+}
 
 set cell_area 0.0
 set macro_area_total 0.0

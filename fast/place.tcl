@@ -24,13 +24,16 @@ global_placement -timing_driven -routability_driven -density $place_density
 # group, and the buffers of repair and of the clock tree join no group. So
 # the regions steer global placement only: they are removed here, so that
 # those buffers can stand beside the lane's cells, and each region's box
-# stays in the database as the property region_NAME, in database units,
-# which the placed-design check measures the lane against.
+# stays in the database as the property region_NAME (the corners of each
+# box in database units), which the placed-design check measures the lane
+# against.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    odb::dbStringProperty_create $block region_[$region getName] \
-        "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    set corners {}
+    foreach box [$region getBoundaries] {
+        lappend corners [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    odb::dbStringProperty_create $block region_[$region getName] $corners
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group
     }

@@ -11,7 +11,8 @@
 # name; with units it also holds the logic that flow/units.tcl gives the
 # lane by its neighbours; with lane_logic it holds that logic less the
 # crossbar, the cells between the bank macros' read data and the first
-# registers, which stays between the banks and the lanes. With none, no
+# registers, which stays between the banks and the lanes. With field, the
+# regions of the bank field of fast/field.tcl are made. With none, no
 # region is made, and each lane's planned box is still kept for the
 # placed-design check.
 
@@ -31,8 +32,15 @@ if {$lane_region_members eq "units"} {
     foreach inst $crossbar_cells {
         unset -nocomplain unit($inst)
     }
+} elseif {$lane_region_members eq "field"} {
+    source $flow_dir/units.tcl
+    source $fast_dir/field.tcl
+    set file [open $out_dir/regions.rpt w]
+    puts $file [join $region_report \n]
+    close $file
+    return
 } elseif {$lane_region_members ne "none"} {
-    error "lane_region_members is $lane_region_members, not registers, units, lane_logic or none"
+    error "lane_region_members is $lane_region_members, not registers, units, lane_logic, field or none"
 }
 
 set core     [$block getCoreArea]

@@ -17,25 +17,46 @@ set die_width   241.542
 set die_height  193.860
 set pins_file   $fast_dir/pins.tcl
 
-# Each lane's planned box is its half of its band, beside its overlay
-# (specification 13.3). A region there that holds the lane's registers and
-# logic less the crossbar (lane_region_members lane_logic) leaves the
-# crossbar's read data to cross the middle band to the bands, which the
-# global route cannot carry (runs/015-grade-placement.rst), so no region
-# steers placement and the box is kept for the placed-design check.
+# Regions of the bank field (specification 13.4, fast/field.tcl): each
+# channel's crossbar slice in its channel, each lane in its half band with
+# the end of its channel at the mouth, its X stage at the band's inner edge
+# on the centre line, and the loader's and result merge's registers at
+# their pins. Run 015's modes stay for its trials: band boxes holding the
+# lane's registers (registers), its units (units) or its units less the
+# crossbar (lane_logic), or no region (none).
 set lane_region_shape   band
-set lane_region_members none
+set lane_region_members field
+
+# Each field region holds its cells' floorplan area times region_growth at
+# the placement density: the kept layout of run 015 placed 12,477 um2 of
+# cells from 10,672 um2 at its floorplan. Each lane's X stage stands in a
+# box of x_box_height um at its band's inner edge.
+set region_growth 1.17
+set x_box_height  10.8
+
+# The field's regions that are made: slice0 and slice1 (the channels),
+# x0 to x3 (the X stages), lane0 to lane3, loader, merge (with the end
+# token) and dispatch.
+set field_regions {slice0 slice1 x0 x1 x2 x3 lane0 lane1 lane2 lane3 loader merge dispatch}
 
 # Highest fill of the channels between bank columns, in percent (empty
 # leaves them to the placer), and whether the passage between the two
-# pairs of columns is held to it too. At 25% the read data leave the bank
-# pins without the detours that cost 100 to 200 ps on global routes; the
-# passage held too cost 48 ps (runs/015-grade-placement.rst).
-set channel_density 25
+# pairs of columns is held to it too. Run 015 held its channels, which only
+# the placer filled, to 25%; the field's regions fill the channels with the
+# slices and the lanes' ends, so no limit is set.
+set channel_density ""
 set channel_centre  0
 
 # Whether the middle bank columns face the centre passage (fast/floorplan.tcl).
 set bank_pins_centre 0
+
+# Power grid over the large macros: dense (release 1.1's, flow/pdn.tcl) or
+# thinned (fast/pdn.tcl), where each bank and overlay keeps only
+# macro_m6_pairs M6 strap pairs. The macros join the grid on M5 alone, and
+# every via from M5 up to M7 and M8 passes M6, so M6 is thinned and never
+# taken off: two pairs cost about 3% of the M6 tracks over a macro.
+set grid_over_macros dense
+set macro_m6_pairs   2
 
 # Target density of global placement, below release 1.0's 0.72: the
 # grade's repair and tree add more cells, and at 0.62 the global route's

@@ -224,30 +224,33 @@ sources.VSS = [
 # Planted faults
 # --------------------------------------------------------------------------
 
-# The faults of release 1.0 patch rtl/, so the patched sources are made
-# again from the faulty copy. The count faults patch those sources directly.
+# The faults of release 1.0 patch rtl/, so the patched sources of release
+# 1.1 and the grade's are made again from the faulty copy. The count faults
+# patch release 1.1's sources, and the grade's are made again from them.
 
 [[fault]]
 patch   = "tests/cases/faults/ev_forward.patch"
-build   = "make count-sources"
+build   = "make fast-sources"
 fails   = "bench:run/test=reuse,period_ns=0.625"
 
 [[fault]]
 patch   = "tests/cases/faults/ev_parity.patch"
-build   = "make count-sources"
+build   = "make fast-sources"
 fails   = "bench:run/test=reuse,period_ns=0.625"
 
 [[fault]]
 patch   = "tests/cases/faults/load_in_candidate.patch"
-build   = "make count-sources"
+build   = "make fast-sources"
 fails   = "bench:run/test=loads,period_ns=0.625"
 
 [[fault]]
 patch   = "tests/cases/faults/count_stage_clock.patch"
+build   = "make fast-sources"
 fails   = "bench:run/test=core_reset,period_ns=0.625"
 
 [[fault]]
 patch   = "tests/cases/faults/count_wraps.patch"
+build   = "make fast-sources"
 fails   = "bench:run/test=limits,period_ns=0.625"
 
 # The three faults of the own checks, on the grade's layout and the patched
@@ -271,7 +274,7 @@ needs   = ["build/fast/route/drawknife.odb", "build/fast/place/scan_chains.rpt"]
 
 [[fault]]
 patch   = "tests/cases/faults/valid_reset.patch"
-build   = "make count-sources"
+build   = "make fast-sources"
 command = "make fast-check-reset"
 says    = "samples of control outputs unknown"
 needs   = ["build/fast/route/drawknife.odb", "build/fast/synth/drawknife.v"]
