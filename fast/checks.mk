@@ -5,7 +5,7 @@
 
 FAST            ?= $(BUILD)/fast
 FAST_SDC        ?= constraints/fast_func.sdc
-FAST_DB         ?= $(FAST)/route/drawknife.odb
+FAST_DB         ?= $(FAST)/eco/drawknife.odb
 FAST_CHAINS     ?= $(FAST)/place/scan_chains.rpt
 FAST_NETLIST    ?= $(FAST)/synth/drawknife.v
 FAST_CHECKS_OUT ?= $(FAST)/checks

@@ -18,7 +18,7 @@ FAST_SCENES    := flow/settings.tcl fast/settings.tcl flow/corners.tcl flow/mode
                   flow/supplies.tcl tools/layout_hooks.tcl $(FAST_HOOKS) $(FAST_SDC) $(SHIFT_SDC)
 FAST_STAGE      = FLOW_HOOKS=$(FAST_HOOKS) /usr/bin/time -f '%e' -o $(@D)/runtime.txt
 
-.PHONY: fast-sources fast-synth fast-floorplan fast-place fast-cts fast-route
+.PHONY: fast-sources fast-synth fast-floorplan fast-place fast-cts fast-route fast-eco
 
 # --------------------------------------------------------------------------
 # Patched sources
@@ -57,6 +57,9 @@ $(FAST)/cts/inputs.stamp: $(FAST)/place/drawknife.def FORCE
 $(FAST)/route/inputs.stamp: $(FAST)/cts/drawknife.def FORCE
 	$(call stamp,$< $(FAST_SCENES) fast/route.tcl $(REPORTS))
 
+$(FAST)/eco/inputs.stamp: $(FAST)/route/drawknife.def FORCE
+	$(call stamp,$< $(FAST_SCENES) $(ECO))
+
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
@@ -92,6 +95,14 @@ $(FAST)/route/drawknife.def: $(FAST)/route/inputs.stamp
 	    $(FAST_STAGE) $(LAYOUT) fast/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@cat $(@D)/routing.rpt $(@D)/scenes.rpt
 	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
+
+# Release 1.0's ECO stage, with the grade's settings and constraints: a
+# copy of the routed layout where nothing fails.
+fast-eco: $(FAST)/eco/drawknife.def
+$(FAST)/eco/drawknife.def: $(FAST)/eco/inputs.stamp
+	FLOW_IN=$(FAST)/route FLOW_OUT=$(@D) \
+	    $(FAST_STAGE) $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/eco.rpt $(@D)/routing.rpt $(@D)/scenes.rpt
 
 # --------------------------------------------------------------------------
 # Equivalence, early sign-off and checks
@@ -170,32 +181,32 @@ fast-track-budget:
 # Views
 # --------------------------------------------------------------------------
 
-# The grade's GDS and hand-off views come from its routed layout, as release
-# 1.1's do from the ECO layout: the same scripts, with the grade's hooks and
+# The grade's GDS and hand-off views come from its ECO layout, as release
+# 1.1's do: the same scripts, with the grade's hooks and
 # constraints, and the models' delay arcs derated as the sign-off times the
 # block.
 .PHONY: fast-gds fast-views
 
-$(FAST)/gds/inputs.stamp: $(FAST)/route/drawknife.def FORCE
+$(FAST)/gds/inputs.stamp: $(FAST)/eco/drawknife.def FORCE
 	$(call stamp,$< flow/gds.py)
 
 fast-gds: $(FAST)/gds/drawknife.gds
 $(FAST)/gds/drawknife.gds: $(FAST)/gds/inputs.stamp
-	klayout -zz -r flow/gds.py -rd def_file=$(FAST)/route/drawknife.def -rd out_file=$@ \
+	klayout -zz -r flow/gds.py -rd def_file=$(FAST)/eco/drawknife.def -rd out_file=$@ \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd top=drawknife > $(@D)/gds.log 2>&1 \
 	    || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep 'gds.py:' $(@D)/gds.log
 
-$(FAST)/views/inputs.stamp: $(FAST)/route/drawknife.def FORCE
+$(FAST)/views/inputs.stamp: $(FAST)/eco/drawknife.def FORCE
 	$(call stamp,$< $(FAST_SDC) $(SHIFT_SDC) flow/settings.tcl fast/settings.tcl $(FAST_HOOKS) flow/views.tcl \
 	    flow/lef_supplies.tcl fast/views.tcl eco/count/views.tcl eco/count/derate_model.py)
 
 fast-views: $(FAST)/views/drawknife_ff.lib $(FAST)/gds/drawknife.gds
 $(FAST)/views/drawknife_ff.lib: $(FAST)/views/inputs.stamp
-	cp $(FAST)/route/drawknife.odb $(FAST)/route/drawknife.def $(@D)/
+	cp $(FAST)/eco/drawknife.odb $(FAST)/eco/drawknife.def $(@D)/
 	grep -v '^set_driving_cell' $(FAST_SDC) > $(@D)/drawknife_views.sdc
 	for corner in ss ff tt; do \
-	    FLOW_IN=$(FAST)/route FLOW_OUT=$(@D) VIEW_CORNER=$$corner \
+	    FLOW_IN=$(FAST)/eco FLOW_OUT=$(@D) VIEW_CORNER=$$corner \
 	        $(LAYOUT) fast/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done

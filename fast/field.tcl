@@ -317,7 +317,7 @@ foreach lane {0 1 2 3} {
     set band [box_less [list $x1 $y1 $x2 $y2] [concat $boxes(x$lane) $boxes(loader)]]
     set lack [expr {[needed lane$lane] - [box_area $band]}]
     lassign $channel_box([expr {$west ? 0 : 1}]) cx1 cy1 cx2 cy2
-    set reach [expr {max(0, round($lack * $dbu * $dbu / ($cx2 - $cx1)))}]
+    set reach [expr {$lane_channel_ends ? max(0, round($lack * $dbu * $dbu / ($cx2 - $cx1))) : 0}]
     if {$reach > 0} {
         set reach [expr {[snap_row [expr {$cy1 + $reach}]] - $cy1}]
         lappend band [expr {$north ? [list $cx1 [expr {$cy2 - $reach}] $cx2 $cy2] : [list $cx1 $cy1 $cx2 [expr {$cy1 + $reach}]]}]

@@ -34,10 +34,17 @@ set lane_region_members field
 set region_growth 1.17
 set x_box_height  10.8
 
-# The field's regions that are made: slice0 and slice1 (the channels),
+# The field's regions that are made, of slice0 and slice1 (the channels),
 # x0 to x3 (the X stages), lane0 to lane3, loader, merge (with the end
-# token) and dispatch.
-set field_regions {slice0 slice1 x0 x1 x2 x3 lane0 lane1 lane2 lane3 loader merge dispatch}
+# token) and dispatch. Only the slices are held: with the lanes held as
+# well the global route's repair ended 299 ps short, and with the lanes
+# held without their channel ends placement read -101.4 ps, where the
+# slices alone routed without a fault at -0.2 ps (run 016).
+set field_regions {slice0 slice1}
+
+# Whether a lane region takes the end of its channel at the mouth for the
+# area its half band lacks.
+set lane_channel_ends 1
 
 # Highest fill of the channels between bank columns, in percent (empty
 # leaves them to the placer), and whether the passage between the two
@@ -54,9 +61,10 @@ set bank_pins_centre 0
 # thinned (fast/pdn.tcl), where each bank and overlay keeps only
 # macro_m6_pairs M6 strap pairs. The macros join the grid on M5 alone, and
 # every via from M5 up to M7 and M8 passes M6, so M6 is thinned and never
-# taken off: two pairs cost about 3% of the M6 tracks over a macro.
-set grid_over_macros dense
-set macro_m6_pairs   2
+# taken off. Three pairs leave 702 of a bank's 732 M6 tracks where the
+# dense grid leaves 562, for 0.3 mV more of estimated drop (run 016).
+set grid_over_macros thinned
+set macro_m6_pairs   3
 
 # Target density of global placement, below release 1.0's 0.72: the
 # grade's repair and tree add more cells, and at 0.62 the global route's

@@ -14,7 +14,7 @@ patience = 3
 
 [files]
 synth = "build/fast/synth/drawknife.v"
-def   = "build/fast/route/drawknife.def"
+def   = "build/fast/eco/drawknife.def"
 gds   = "build/fast/gds/drawknife.gds"
 
 # --------------------------------------------------------------------------
@@ -263,18 +263,18 @@ patch   = "tests/cases/faults/loop_multicycle.patch"
 build   = "patch -s -p1 constraints/fast_func.sdc < tests/cases/faults/loop_multicycle.patch"
 command = "make fast-check-loop"
 says    = "a path exception matches a loop path"
-needs   = ["build/fast/route/drawknife.odb"]
+needs   = ["build/fast/eco/drawknife.odb"]
 
 [[fault]]
 name    = "lockup_open"
-build   = "make --no-print-directory --eval 'lockup_open: ; LOCKUP_DB=build/fast/route/drawknife.odb $(LAYOUT) tests/cases/faults/lockup_open.tcl' lockup_open"
+build   = "make --no-print-directory --eval 'lockup_open: ; LOCKUP_DB=build/fast/eco/drawknife.odb $(LAYOUT) tests/cases/faults/lockup_open.tcl' lockup_open"
 command = "make fast-check-scan"
 says    = "chain 0: cycle"
-needs   = ["build/fast/route/drawknife.odb", "build/fast/place/scan_chains.rpt"]
+needs   = ["build/fast/eco/drawknife.odb", "build/fast/place/scan_chains.rpt"]
 
 [[fault]]
 patch   = "tests/cases/faults/valid_reset.patch"
 build   = "make fast-sources"
 command = "make fast-check-reset"
 says    = "samples of control outputs unknown"
-needs   = ["build/fast/route/drawknife.odb", "build/fast/synth/drawknife.v"]
+needs   = ["build/fast/eco/drawknife.odb", "build/fast/synth/drawknife.v"]
