@@ -130,17 +130,29 @@ proc iterm_xy {iterm} {
 # Demand
 # --------------------------------------------------------------------------
 
-proc crossed {xd yd xs ys} {
-    global band_y1 band_y2 band_mid column_cuts cut_at
+proc columns_between {x1 x2} {
+    set found {}
+    foreach {cut x} $::column_cuts {
+        if {$x > min($x1, $x2) && $x < max($x1, $x2)} { lappend found $cut }
+    }
+    return $found
+}
+
+# With leg_in_band set, a connection with one end in the band runs its
+# horizontal leg first, at that end's y, and its vertical leg at the far x.
+proc crossed {xd yd xs ys leg_in_band} {
+    global band_y1 band_y2 band_mid cut_at
     set inside_d [expr {$yd >= $band_y1 && $yd <= $band_y2}]
     set inside_s [expr {$ys >= $band_y1 && $ys <= $band_y2}]
     set found {}
     if {$inside_d && $inside_s} {
-        foreach {cut x} $column_cuts {
-            if {$x > min($xd, $xs) && $x < max($xd, $xs)} { lappend found $cut }
-        }
+        set found [columns_between $xd $xs]
     } elseif {$inside_d || $inside_s} {
-        lassign [expr {$inside_d ? [list $xd $yd $ys] : [list $xs $ys $yd]}] x y y_far
+        lassign [expr {$inside_d ? [list $xd $yd $xs $ys] : [list $xs $ys $xd $yd]}] x y x_far y_far
+        if {$leg_in_band} {
+            set found [columns_between $x $x_far]
+            set x $x_far
+        }
         set passage [passage_at $x]
         set edge [expr {$y_far > $band_y2 ? "north" : "south"}]
         lappend found $cut_at($passage,$edge)
@@ -160,6 +172,7 @@ set skipped     [dict create supply 0 clock 0 "no driver" 0 "several drivers" 0 
 set nets        0
 set connections 0
 set demand      [lrepeat [llength $cuts] 0]
+set demand_in   $demand
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         dict incr skipped supply
@@ -181,12 +194,15 @@ foreach net [$block getNets] {
         dict incr skipped $reason
         continue
     }
-    set hits {}
+    set hits    {}
+    set hits_in {}
     foreach sink $sinks {
-        foreach cut [crossed {*}[lindex $drivers 0] {*}$sink] { dict set hits $cut 1 }
+        foreach cut [crossed {*}[lindex $drivers 0] {*}$sink 0] { dict set hits $cut 1 }
+        foreach cut [crossed {*}[lindex $drivers 0] {*}$sink 1] { dict set hits_in $cut 1 }
         incr connections
     }
     foreach cut [dict keys $hits] { lset demand $cut [expr {[lindex $demand $cut] + 1}] }
+    foreach cut [dict keys $hits_in] { lset demand_in $cut [expr {[lindex $demand_in $cut] + 1}] }
     incr nets
 }
 
@@ -367,14 +383,19 @@ out ""
 out [string trim {
 Every signal net is split into driver-to-sink connections, each an L-shaped
 route in its bounding box, and counts once at a cut that one of them crosses.
-With both ends in the band, the horizontal leg stays in the band. With one end
-in the band, the vertical leg runs at that end's x to the edge facing the other
-end. With the ends on opposite sides, the vertical leg runs at the driver's x
-through the band. A vertical leg past the band's middle in a gap between bank
-columns crosses its middle cut. Pins stand at the centre of their shapes, macro
-pins on a west or east edge just outside it, and unplaced cells at the centre
-of their region. A track is lost within the layer's spacing plus half its width
-of a supply shape, a macro obstruction or a routing blockage.}]
+With both ends in the band, the horizontal leg stays in the band. With the ends
+on opposite sides, the vertical leg runs at the driver's x through the band. A
+connection with exactly one end in the band is read two ways at the column
+cuts. In the out reading, the vertical leg runs at that end's x to the edge
+facing the other end, and the horizontal leg lies outside the band. In the in
+reading, the horizontal leg runs inside the band at that end's y, and the
+vertical leg at the other end's x. Every other connection counts alike in both
+readings, and the band edge and middle cuts take the out reading only. A
+vertical leg past the band's middle in a gap between bank columns crosses its
+middle cut. Pins stand at the centre of their shapes, macro pins on a west or
+east edge just outside it, and unplaced cells at the centre of their region. A
+track is lost within the layer's spacing plus half its width of a supply shape,
+a macro obstruction or a routing blockage.}]
 out ""
 out [format "%-30s %d of %d" "nets counted" $nets [llength [$block getNets]]]
 out [format "%-30s %d" "connections counted" $connections]
@@ -383,35 +404,48 @@ dict for {reason count} $skipped {
 }
 out [format "%-30s %d" "cells at their region's centre" $at_region]
 
+proc use_text {demand free} {
+    expr {$free ? [format %.1f [expr {100.0 * $demand / $free}]] : ($demand ? "-" : "0.0")}
+}
+
 foreach vertical {1 0} title {"Column cuts, free tracks on horizontal layers"
-                              "Band edge and middle cuts, free tracks on vertical layers"} {
+                              "Band edge and middle cuts, free tracks on vertical layers"} \
+        demand_labels {{out in} demand} use_labels {{out% in%} use%} {
+    set readings [expr {$vertical ? [list $demand $demand_in] : [list $demand]}]
     set counted {}
     set apart   {}
     foreach layer $layers {
         if {([$layer getDirection] eq "HORIZONTAL") != $vertical} continue
         lappend [expr {[$layer getRoutingLevel] < $low_level ? "apart" : "counted"}] $layer
     }
-    set header [format "%-22s %-16s %6s" cut "at um" demand]
+    set header [format "%-22s %-16s" cut "at um"]
+    foreach label $demand_labels { append header [format " %6s" $label] }
     foreach layer $counted { append header [format " %6s" [$layer getName]] }
-    append header [format " %6s %6s  %-5s" free use% mark]
+    append header [format " %6s" free]
+    foreach label $use_labels { append header [format " %6s" $label] }
+    append header [format "  %-5s" mark]
     foreach layer $apart { append header [format " %6s" [$layer getName]] }
     out "\n$title\n\n[string trimright $header]"
     set index -1
     foreach cut $cuts {
         lassign $cut name cut_vertical position low high
-        set cut_demand [lindex $demand [incr index]]
+        incr index
+        set cut_demands [lmap reading $readings { lindex $reading $index }]
         if {$cut_vertical != $vertical} continue
         set at [expr {$vertical ? "x [um $position]" : "[um $low]-[um $high]"}]
-        set line [format "%-22s %-16s %6d" $name $at $cut_demand]
+        set line [format "%-22s %-16s" $name $at]
+        foreach value $cut_demands { append line [format " %6d" $value] }
         set free 0
         foreach layer $counted {
             set tracks [free_tracks $layer $vertical $position $low $high]
             incr free $tracks
             append line [format " %6d" $tracks]
         }
-        set use  [expr {$free ? 100.0 * $cut_demand / $free : ($cut_demand ? "-" : 0.0)}]
-        set mark [expr {$cut_demand > $free ? "OVER" : $use > 80 ? "TIGHT" : ""}]
-        append line [format " %6d %6s  %-5s" $free [expr {$use eq "-" ? $use : [format %.1f $use]}] $mark]
+        set worst [tcl::mathfunc::max {*}$cut_demands]
+        set mark  [expr {$worst > $free ? "OVER" : $worst > 0.8 * $free ? "TIGHT" : ""}]
+        append line [format " %6d" $free]
+        foreach value $cut_demands { append line [format " %6s" [use_text $value $free]] }
+        append line [format "  %-5s" $mark]
         foreach layer $apart {
             append line [format " %6d" [free_tracks $layer $vertical $position $low $high]]
         }
@@ -419,7 +453,8 @@ foreach vertical {1 0} title {"Column cuts, free tracks on horizontal layers"
     }
 }
 out "\nUse is the demand over the free tracks of the signal layers. OVER marks a"
-out "demand above them and TIGHT a use above 80%."
+out "demand above them and TIGHT a use above 80%. A column cut is marked by the"
+out "higher of its out and in readings."
 
 # Release 1.1's worst bank read has 78.6 ps of wire (+3.4 ps at 680 ps) and is 51.6 ps short at 625 ps, so 78.6 - 51.6 = 27.0 ps.
 set wire_ps_per_um 0.33
