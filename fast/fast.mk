@@ -58,7 +58,7 @@ $(FAST)/route/inputs.stamp: $(FAST)/cts/drawknife.def FORCE
 	$(call stamp,$< $(FAST_SCENES) fast/route.tcl $(REPORTS))
 
 $(FAST)/eco/inputs.stamp: $(FAST)/route/drawknife.def FORCE
-	$(call stamp,$< $(FAST_SCENES) $(ECO))
+	$(call stamp,$< $(FAST_SCENES) fast/eco.tcl flow/port_buffers.tcl $(REPORTS))
 
 # --------------------------------------------------------------------------
 # Stages
@@ -96,12 +96,10 @@ $(FAST)/route/drawknife.def: $(FAST)/route/inputs.stamp
 	@cat $(@D)/routing.rpt $(@D)/scenes.rpt
 	@sed -n '1,/^clock slew/p' $(@D)/clocks.rpt
 
-# Release 1.0's ECO stage, with the grade's settings and constraints: a
-# copy of the routed layout where nothing fails.
 fast-eco: $(FAST)/eco/drawknife.def
 $(FAST)/eco/drawknife.def: $(FAST)/eco/inputs.stamp
 	FLOW_IN=$(FAST)/route FLOW_OUT=$(@D) \
-	    $(FAST_STAGE) $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	    $(FAST_STAGE) $(LAYOUT) fast/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/eco.rpt $(@D)/routing.rpt $(@D)/scenes.rpt
 
 # --------------------------------------------------------------------------
@@ -172,6 +170,7 @@ TRACK_BUDGET   := $(FAST)/track_budget
 .PHONY: fast-track-budget
 fast-track-budget:
 	@mkdir -p $(TRACK_BUDGET)
+	@rm -f $(TRACK_BUDGET)/track_budget.rpt
 	TRACK_DB=$(TRACK_DB) TRACK_REPORT=$(TRACK_BUDGET)/track_budget.rpt \
 	    $(LAYOUT) fast/track_budget.tcl > $(TRACK_BUDGET)/track_budget.log 2>&1 \
 	    || { tail -20 $(TRACK_BUDGET)/track_budget.log; exit 1; }
