@@ -27,6 +27,17 @@ proc repair_on_extraction {rules setup_margin hold_margin} {
         -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 }
 
+# The ECO's repair of a narrow miss on extracted wires: as above, with the
+# extra rounds and every gain taken, which at the end shorten late nets
+# that go round and move the clocks of late registers. Each route writes
+# its violations to drc_file, so the last one stands.
+proc repair_narrow_miss {rules setup_margin hold_margin drc_file} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -more_rounds -all_gains \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_file]
+}
+
 # Each late end with where its time goes: logic, wire or skew.
 proc report_late_ends {file} {
     report_failing_paths -format tsv -bits -max_count 2000 -file $file
