@@ -290,8 +290,8 @@ if {$part ne "layout"} {
             }
             set property [odb::dbStringProperty_find $block region_$name]
             if {$property ne "NULL" && $property ne ""} {
-                foreach {x1 y1 x2 y2} [$property getValue] {
-                    lappend boxes [list $x1 $y1 $x2 $y2]
+                foreach {bx1 by1 bx2 by2} [$property getValue] {
+                    lappend boxes [list $bx1 $by1 $bx2 $by2]
                 }
             }
         }

@@ -295,6 +295,8 @@ if {$y2 > $y1} {
 }
 set boxes(dispatch) [list [list [$core xMin] $band_bottom $west_edge $y2]]
 
+set region_report {}
+
 # Each lane: its half band beside its overlay, less its X stage at the
 # band's inner edge on the centre line and any port box there, and the end
 # of its channel at the mouth for the area the half band lacks.
@@ -313,7 +315,14 @@ foreach lane {0 1 2 3} {
     set xx1 [expr {$west ? $centre_x - $width : $centre_x}]
     set boxes(x$lane) [list [list $xx1 $xy1 [expr {$xx1 + $width}] [expr {$xy1 + $x_height}]]]
 
-    if {"lane$lane" ni $field_regions} continue
+    # A lane held by no region keeps its planned half band as the property
+    # region_laneN, which the placed-design check measures the lane against.
+    if {"lane$lane" ni $field_regions} {
+        odb::dbStringProperty_create $block region_lane$lane "$x1 $y1 $x2 $y2"
+        lappend region_report [format "lane%d   planned box (%.3f %.3f %.3f %.3f), no region" $lane \
+            {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($dbu)}}]]
+        continue
+    }
     set band [box_less [list $x1 $y1 $x2 $y2] [concat $boxes(x$lane) $boxes(loader)]]
     set lack [expr {[needed lane$lane] - [box_area $band]}]
     lassign $channel_box([expr {$west ? 0 : 1}]) cx1 cy1 cx2 cy2
@@ -339,7 +348,6 @@ foreach channel {0 1} {
 # Regions
 # --------------------------------------------------------------------------
 
-set region_report {}
 foreach key $field_regions {
     if {![info exists members($key)] || ![llength $members($key)]} {
         error "no cells found for region $key"
