@@ -74,4 +74,18 @@ foreach master $large_masters {
     puts [format "Power grid: M6 over %s in %d pairs, %.3f um apart" $name $macro_m6_pairs $pitch]
 }
 
+# The HEVC banks, where the drop is worst, get denser M5 and M6 straps of a
+# grid of their own, which replace the core's over each bank and its halo
+# and join their M4 supply pins to M7 over more vias.
+if {[llength $hevc_grid_pitches]} {
+    lassign $hevc_grid_pitches hevc_m5_pitch hevc_m6_pitch
+    define_pdn_grid -name dense_hevc -voltage_domains CORE -macro -cells {^fakeram7_64x28$} -halo $macro_halo
+    add_pdn_stripe -grid dense_hevc -layer M5 -width $m5_width -spacing 0.072 -pitch $hevc_m5_pitch -offset 0.3
+    add_pdn_stripe -grid dense_hevc -layer M6 -width $m6_width -spacing 0.096 -pitch $hevc_m6_pitch -offset 0.3
+    add_pdn_connect -grid dense_hevc -layers {M4 M5}
+    add_pdn_connect -grid dense_hevc -layers {M5 M6}
+    add_pdn_connect -grid dense_hevc -layers {M6 M7} -cut_pitch 0.078
+    puts [format "Power grid: M5 every %.3f um and M6 every %.3f um over the HEVC banks" $hevc_m5_pitch $hevc_m6_pitch]
+}
+
 pdngen

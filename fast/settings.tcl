@@ -66,6 +66,12 @@ set bank_pins_centre 0
 set grid_over_macros thinned
 set macro_m6_pairs   3
 
+# Pitches of the M5 and M6 straps over the HEVC banks in the thinned grid
+# (fast/pdn.tcl), in um; empty keeps the core's. The sign-off read 2.70% of
+# drop at HEVC bank 2 with the core's straps; on the same placement the
+# estimate falls from 14.72 to 12.40 mV at the HEVC banks with these.
+set hevc_grid_pitches {0.9 1.35}
+
 # Target density of global placement, below release 1.0's 0.72: the
 # grade's repair and tree add more cells, and at 0.62 the global route's
 # repair closed to within 13 ps where 0.72 left 45 ps (run 015).
