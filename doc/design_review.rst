@@ -18,14 +18,19 @@ its first signed-off layout, added six (R3-1 to R3-6). A fourth reading, of
 the release 1.1 change (the candidate count, made as a functional ECO on
 release 1.0's routed database), added seven (EC-1 to EC-4 and R4-1 to
 R4-3). The sign-off of the first ECO layout (run 012) and the ECO runs
-after it added three more on the ECO's method (EC-5 to EC-7). A reading
-of the 1.6 GHz grade's plan against the requirements, the plan and
-release 1.1's records added six (GR-1 to GR-6), run 015 two (GR-7 and
-GR-8), and a reading of the specification's section on the grade against
-the requirements alone added fourteen (R5-1 to R5-14). Every finding is listed
-below with its failing case, its severity, the fix now in the specification, and the testbench run
-or layout run that covers it. Testbench runs are named by their plusargs
-(``+test=NAME``); layout runs by their record in runs/.
+after it added three more on the ECO's method (EC-5 to EC-7). A reading of
+the 1.6 GHz grade's plan against the requirements, the plan and release
+1.1's records added six (GR-1 to GR-6), run 015 two (GR-7 and GR-8), and a
+reading of the specification's section on the grade against the
+requirements alone added fourteen (R5-1 to R5-14). A reading of the grade's
+bank field for its fourth layout attempt, against the requirements, the
+plan, run 015's record, the crossbar, lane, loader and top RTL, the grid
+scripts and the macro and technology LEFs, added six (BF-1 to BF-6). Every
+finding is listed below with its failing case, its severity, the fix now in
+the specification, and the testbench run or layout run that covers it, or,
+where that result is not known yet, what will decide it. Testbench runs are
+named by their plusargs (``+test=NAME``); layout runs by their record in
+runs/.
 
 2 Findings
 ==========
@@ -369,7 +374,7 @@ The table below lists the findings of every reading and of the ECO runs.
      - serious
      - The budgets are kept. The loader's write, phase and count
        registers and the result merge's registers stand at their pins
-       (specification 13.3); an enable path that placement cannot close
+       (specification 13.4); an enable path that placement cannot close
        is restructured within its cycle, with every port's cycle
        behaviour kept.
      - sign-off slack of the grade on the port paths; the testbench,
@@ -401,7 +406,7 @@ The table below lists the findings of every reading and of the ECO runs.
        about 2.62% and the chip's share no longer fits.
      - serious
      - The grade's limits hold the drop at 2.44% per rail, and the grid
-       is made denser where the drop is worst (specification 13.6).
+       is made denser where the drop is worst (specification 13.7).
      - sign-off ir of drawknife_fast
    * - GR-6
      - Minor findings of the grade's plan. The chains are stitched anew,
@@ -423,11 +428,18 @@ The table below lists the findings of every reading and of the ECO runs.
        three passages, and the global route overflows by 1,365 to 2,433
        gcell edges; the repair on those routes ends 416 to 527 ps short.
      - serious
-     - No region steers the grade's placement; each lane's planned box
-       is kept and measured (specification 13.3). The target of lanes
+     - In run 015 no region steered the grade's placement, and each
+       lane's planned box was kept and measured (specification 13.3).
+       The fourth attempt forms each lane's read data in the bank
+       channels by crossbar slices, so the lanes' regions beside their
+       overlays no longer draw every read through the passages, and each
+       region reaches into the middle band beside its channel's mouth
+       (specification 13.4, BF-3). Held there in run 016, the lanes cost
+       101 to 299 ps, so only the slices are held, and the target of lanes
        beside their overlays stays open in tb/pending.
-     - make fast-check-lanes (fails, listed); runs/015-grade-placement.rst
-       trials E, l and bcd25g
+     - make fast-check-lanes (fails, listed: 69 to 83% of each lane's
+       registers in its half band in run 016, 48 to 50% in run 015); run
+       015 trials E, l and bcd25g; run 016 trials a, b and c
    * - GR-8
      - Run 015: with the bank channels held to 25% fill, the global
        route's repair ends 10 ps short, but the routed layout reads
@@ -435,12 +447,17 @@ The table below lists the findings of every reading and of the ECO runs.
        middle banks, where the crossbar and loader cells pushed out of
        the channels wire across the banks.
      - serious
-     - None in this release: 625 ps and a clean route stay open in
-       tb/pending with the best figure; the record names the next steps
-       (bank pins facing the passage that holds the crossbar, thinner
-       straps over the banks within the 2.44% drop).
-     - route stage of make fast-route (fails, listed as ci:test-fast-flow);
-       runs/015-grade-placement.rst section 4
+     - None in run 015, whose record names two next steps, thinner
+       supply straps over the banks within the 2.44% drop and the
+       crossbar's muxes kept beside the bank pins. Bank pins turned to
+       face the centre passage (trial p15) did not route. The fourth
+       attempt takes both steps. Crossbar slices keep each read in its
+       channel, so no read bit crosses a bank, and M6 over the twelve
+       large macros is thinned to macro_m6_pairs pairs within the 2.44%
+       drop (specification 13.4, BF-1). Run 016's layout routes with no
+       fault and meets 625 ps in the flow's extraction.
+     - route stage of make fast-route (passes in run 016); run 015
+       section 4; run 016 section 4 and its sign-off
    * - R5-1
      - The X-stage source and rate registers end the bank read (-51.6 ps
        at 625 ps) and start the X-stage paths into the update register
@@ -450,7 +467,7 @@ The table below lists the findings of every reading and of the ECO runs.
      - serious
      - The X-stage registers are lane registers and stand in the lane's
        region with the update register; the crossbar's last levels stand
-       at the band's inner edge (specification 13.3). The lead is not
+       at the band's inner edge (specification 13.4). The lead is not
        counted as a gain.
      - placed and routed timing of both classes from one grade layout
        (runs/ of the grade)
@@ -468,7 +485,7 @@ The table below lists the findings of every reading and of the ECO runs.
      - serious
      - Release 1.0's stitcher is reused: it orders each chain, puts a
        lockup latch where a chain passes from pclk to clk flops and keeps
-       the chains within one flop of each other (specification 13.7).
+       the chains within one flop of each other (specification 13.8).
      - shift-mode hold at FF in the sign-off; make fast-check-scan
    * - R5-4
      - The plan gave about 9,000 cells of SLVT headroom, where 35% of
@@ -483,14 +500,14 @@ The table below lists the findings of every reading and of the ECO runs.
      - serious
      - The macros' lead is the one skew given on purpose, and the flow
        repairs hold at FF in both modes after the tree and on global
-       routes, as in release 1.0 (specification 13.4).
+       routes, as in release 1.0 (specification 13.5).
      - sign-off hold at FF, func and shift
    * - R5-6
      - Chains stitched anew shift out differently from release 1.1, so
        release 1.1's test patterns fail on the grade.
      - serious
      - The grade is a drop-in in functional mode, and test patterns are
-       generated again from its chain table (specification 13.7).
+       generated again from its chain table (specification 13.8).
      - make fast-check-scan against the grade's chain table
    * - R5-7
      - A denser grid changes the supply shapes, which the frozen check
@@ -544,10 +561,113 @@ The table below lists the findings of every reading and of the ECO runs.
        1.1's RTL by identity.
      - minor
      - Synthesis keeps every register; an RTL change would be listed with
-       its report and proved with eqcheck (specification 13.7).
+       its report and proved equal by the equivalence check (specification
+       13.8).
      - sign-off equiv and rtl of drawknife_fast
    * - R5-14
      - The plan named no hand-off, views or measurements for the grade.
      - serious
-     - Specification 13.8 lists them.
+     - Specification 13.9 lists them.
      - make signoff with drawknife_fast; runs/ of the grade
+   * - BF-1
+     - Removing M6 over the macros would cut their supply path, since
+       the macros' M4 supply pins join only M5 and M5 reaches M7 and the
+       mesh only through M6. Over bank 2 each of the 12 VDD straps on M5
+       (0.12 um) would carry about 0.19 mA along up to 46.8 um at
+       3.86 ohm/um and drop about 17 mV (2.46%) before the grid's own
+       drop, and the west corner overlays about 52 mV (7.4%).
+       Specification 8.4 also gave run 004's drop (6% over the core, 29%
+       at the HEVC banks) to the wider pitch over the AV1 field. Run 004
+       and its fix give it to a grid sparse everywhere, and the wider
+       pitch was dropped in the change that made the whole grid dense,
+       so it was never judged against the dense grid.
+     - serious
+     - M6 over the twelve large macros is thinned, not removed, to
+       macro_m6_pairs pairs per macro joined to M5 and M7 (two pairs
+       take about 3% of a macro's M6 tracks). The drop on the placed
+       layout is compared with release 1.1's grid before any route
+       (specification 13.4). Specification 8.4 gives the history of the
+       wider pitch as run 004 and commit 7c20d95 record it.
+     - make fast-ir-estimate, the thinned grid against release 1.1's on
+       the same placed layout; sign-off ir of drawknife_fast at 2.44% on
+       each rail. Run 016: three pairs leave 702 of 732 M6 tracks over a
+       bank for 0.3 mV more of estimated drop; the HEVC banks' own
+       denser straps bring their estimate from 14.72 to 12.40 mV, and
+       the sign-off ir result is in run 016's record
+   * - BF-2
+     - With the lanes in the corners, a lower bank's word for a north
+       lane runs 81 to 94 um up its channel, and lane 1's read of bank 1
+       or 3 then runs about 140 to 147 um east to source registers
+       beside overlay 1's pins. That is 230 to 250 um in all (73 to
+       83 ps at 320 to 335 ps per mm), against the 78.6 ps in the nets
+       of release 1.1's worst bank read. The slice's AND-OR, the lane's
+       2:1 choice and the source select are no fewer cells than release
+       1.1's eight. The class has 296 endpoints, each about 52 ps short
+       at 625 ps.
+     - serious
+     - The X stage stands at the inner edge of each lane's region,
+       between the two channel mouths, so lane 1's worst bank read is
+       about 165 um and its overlay read about 85 um, with about 230 ps
+       left for the overlay's wire (specification 13.4). The track
+       budget gives each lane's longest bank-read wire against 27 ps.
+       At 0.33 ps per um the 165 um read takes about 54 ps, so the cell
+       and clock means of specification 13.2 must give the rest.
+     - make fast-track-budget, each lane's bank-read wire against 27 ps;
+       sign-off slack of the bank-read class on the grade's layout. Run
+       016: the lanes' longest bank-read wires read 245 to 365 um with
+       the X stages free (197 to 238 um with them held), all over the
+       wire budget, and the bank reads still meet 625 ps on the routed
+       layout in the sign-off (run 016)
+   * - BF-3
+     - Each lane's planned box is 3,800 to 3,860 um2. Run 015's kept
+       layout holds 12,477 um2 of cells, 83.5% of them in the lanes, so
+       about 2,600 um2 a lane, and with APB in the north boxes and the
+       loader's registers in the south ones each box would end 69 to 71%
+       full. Run 015 lowered the placement density to 0.62 because 0.72
+       left the repaired global route 45.1 ps short (nc25, against
+       ncd25's 12.9 ps), and at 0.62 a lane needs about 4,200 um2.
+     - serious
+     - Each lane's region is sized from its cell area at the chosen
+       density and reaches into the middle band beside its channel's
+       mouth (specification 13.4). The placed-design check reports each
+       region's fill.
+     - make fast-check-lanes, each region's fill and each lane's spread;
+       the repaired global route's timing against ncd25's -12.9 ps. Run
+       016: with the lanes held the repaired global route read -299.0 ps
+       (placement -101 to -270 ps), so only the slices are held; the
+       lanes' registers lie 69 to 83% in their half bands and make
+       fast-check-lanes stays open in tb/pending
+   * - BF-4
+     - Each channel carries 940 read wires (bits 234:0 of each word are
+       used). The loader's 256-bit write bus to the upper banks would
+       bring the middle of a channel to about 1,250 wires against about
+       1,345 free vertical tracks (93%).
+     - minor
+     - The write bus runs over the bank columns on M5 and M7, which carry
+       no other signals there (specification 13.4).
+     - make fast-track-budget at the channel middles. Run 016: 93 and 49
+       nets at the channel middles against about 1,440 free tracks, so
+       the write bus is not steered over the bank columns
+   * - BF-5
+     - Not every fault of run 015 lay over the middle banks. Trials nd
+       and p15 faulted at the centre passage's south mouth and where bank
+       5's lowest pins meet the south band, and every routed layout
+       whose overflow was recorded had a global route without overflow.
+       A track count before the run cannot rule router faults out.
+     - minor
+     - A clean detailed route stays the first gate of a routed trial,
+       ahead of its timing, and each routed trial records its global
+       route's timing beside its routed timing (specification 13.4).
+     - the fault count of every routed trial in the run record. Run 016:
+       every routed trial of the bank field routed with no fault
+   * - BF-6
+     - The equivalence check pairs registers by name (EC-3), so a
+       crossbar restructured with its grant registers renamed or
+       re-indexed could not be proved equal to release 1.1's RTL.
+     - minor
+     - The slices stand inside the crossbar instance, and the grant
+       registers av1_select and hevc_select keep their names and indexes
+       (specification 13.4).
+     - make fast-equiv-rtl, the grade's synthesized netlist against
+       release 1.1's RTL, with make fast-equiv against the grade's RTL.
+       Run 016: both prove equivalence (exit 0)

@@ -390,28 +390,26 @@ Chains 1 to 8 changed polarity against release 1.0, because each took an
 odd number of flops (21). The tester's expected shift data must change with
 them.
 
-12 Release 2.0, the 1.6 GHz grade (not signed off)
-==================================================
+12 Release 2.0, the 1.6 GHz grade
+=================================
 
-Release 2.0 is meant as a drop-in for release 1.1 at 625 ps: the same
-ports, pins, pin order and outline, with clk at 625 ps
-(constraints/fast_func.sdc). It is not signed off, and nothing of it is
-handed off: its routed layout misses 625 ps by 58.0 ps in the flow's own
-extraction and its detailed route leaves 69 faults, so it has no GDS, no
-views, no static IR drop and no power figure (runs/015-grade-placement.rst).
-The SoC stays on release 1.1 at 680 ps.
+Release 2.0 is a drop-in for release 1.1 at 625 ps: the same ports, pins,
+pin order and outline, with clk at 625 ps (constraints/fast_func.sdc).
+Its layout of run 016 (runs/016-grade-bank-field.rst) meets 625 ps in the
+sign-off at +2.8 ps setup and +5.5 ps hold, with the sign-off run with
+--record; the release run (--release) has not been made, so release 2.0
+has not been cut and the SoC stays on release 1.1 until it is.
 
 12.1 Scan chains
 ----------------
 
 The grade's chains are stitched anew by release 1.0's stitcher on its own
 placement, so their order differs from release 1.1's and test patterns
-must be generated from the grade's netlist. The chains of the grade's best
-routed layout (run 015), with their lengths from its scan report and their
-polarity from make fast-check-scan on its routed netlist, are listed
-below; they hold only for that layout.
+must be generated from the grade's netlist. The chains of run 016's
+layout, with their lengths from its scan report and their polarity from
+make fast-check-scan on its routed netlist, are listed below.
 
-.. table:: Scan chains, release 2.0 (run 015, not signed off)
+.. table:: Scan chains, release 2.0 (run 016)
 
    ======  =====  =============  =========
    Chains  Flops  Clocks         Polarity
@@ -423,7 +421,16 @@ below; they hold only for that layout.
 12.2 IR-drop share, power and views
 -----------------------------------
 
-None is measured: the sign-off's IR and power analyses and the views need
-a clean routed layout. The grade's limits hold the static drop at 2.44%
-per rail (design review GR-5), so that the chip's share of section 7.3 is
-unchanged when a layout of the grade closes.
+The sign-off reads a static drop of 2.30% (16.1 mV) on the worst rail at
+HEVC bank 2, within the 2.44% that keeps the chip's share of section 7.3,
+and 121.9 mW on the typical workload at 625 ps (release 1.1: 114.4 mW at
+680 ps). The grid over the HEVC banks is denser than release 1.1's and M6
+is thinned over the large macros (specification 13.4); the M9 feed points
+are release 1.1's.
+
+make fast-views writes the grade's views from its ECO layout, one corner
+a session, as release 1.1's are written: LEF, Liberty at SS, FF and TT
+with the sign-off's derates on the models' delay arcs, netlist, SPEF of
+each corner and the SDC of each mode. They have not been read back into
+a timing run, as release 1.1's were (runs/010-views.rst), so they are
+written but not checked.

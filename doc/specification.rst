@@ -321,14 +321,27 @@ core, and each rail is fed only at M9 points 50 um apart, so every layer
 from the rails to the mesh takes a share of the 3% drop. The grid has
 rails on M1 and M2, straps of 0.12 um on M5 and 0.288 um on M6 at a 2.7 um
 pitch, 0.544 um on M7 at 5.4 um, and a mesh of 1.5 um straps on M8 and M9
-at 5.4 um. The plan's wider strap pitch over the AV1 field was tried first
-and dropped: with it the drop reached 6% over the core and 29% at the HEVC
-banks (runs/004-first-signoff.rst), while the crossbar routes without
-overflow or violations on the dense grid. Macro grids join every macro's
-M4 power pins to M5. Via arrays between M6 and M7 and between M8 and M9 use
-cut pitches of 0.078 and 0.114 um to keep the via spacing rules. The M2
-rails keep the router's V1 vias clear of the deck's corner-to-corner rule.
-Taps are placed every 25 um.
+at 5.4 um. Macro grids join every macro's M4 power pins to M5. Via arrays
+between M6 and M7 and between M8 and M9 use cut pitches of 0.078 and
+0.114 um to keep the via spacing rules. The M2 rails keep the router's V1
+vias clear of the deck's corner-to-corner rule. Taps are placed every
+25 um.
+
+The first grid, of run 004, was sparse everywhere. Its M5 and M6 straps
+stood 10.8 um apart, M7 21.6 um and the mesh 32.4 um, and over the AV1
+field M5 and M7 were also masked to a wider pitch, but for the straps
+nearest the centre line of each macro column and channel. That run's
+sign-off read 28.8% (VDD) and 29.9% (VSS) of static drop at HEVC bank 1,
+outside the masked field, and about 6.4% at the median M1 pin over the
+rest of the core. Run 004 put the drop down to the HEVC banks' supply pins
+reaching the grid through too little metal, and the fix (commit 7c20d95)
+to M1 rails that ran 10.8 um between M5 straps and a mesh 32 um apart.
+That commit made the whole grid dense and removed the masks over the AV1
+field in the same change, so the wider pitch was never judged against the
+dense grid. M6 was never masked or thinned. It runs over the macros at the
+pitch of the cell areas, 10.8 um in run 004 and 2.7 um since. Release
+1.0's crossbar routes without overflow or violations on the dense grid,
+and the grade thins M6 over its large macros (section 13.4).
 
 8.5 Clock trees
 ---------------
@@ -810,16 +823,20 @@ in the passage between the two pairs of bank columns: each lane reads all
 twelve banks, whose pins face the channels of the middle band, and with
 the lanes in the bands all read data must leave the middle band through
 its three passages. The repair on those routes ended 416 to 527 ps short.
-So no region steers the grade's placement; the lanes spread over the
-channels as in release 1.0, each lane's planned box is kept in the
-database as a property, and the placed-design check measures each lane's
-registers against it (make fast-check-lanes). That target is open.
+So no region steered the grade's placement in run 015. The lanes spread
+over the channels as in release 1.0, each lane's planned box was kept in
+the database as a property, and the placed-design check measured each
+lane's registers against it (make fast-check-lanes), which stayed open.
+This held for run 015 only. The bank field of section 13.4 forms each
+lane's read data in the bank channels, so its regions no longer draw every
+read through the passages, and it replaces this choice.
 
-Placement keeps the two channels between the bank columns, where the
-banks' read and write pins face each other, to 25% fill by soft
-blockages, and places at a target density of 0.62 in place of release
-1.0's 0.72. With the channels full of cells the read and write wires left
-the pins around them, with detours up to twice the distance, and the
+In run 015 placement kept the two channels between the bank columns,
+where the banks' read and write pins face each other, to 25% fill by soft
+blockages, and placed at a target density of 0.62 in place of release
+1.0's 0.72. The density stays; the fill limit went with the bank field of
+section 13.4, whose slices fill the channels. With the channels full of
+cells the read and write wires left the pins around them, with detours up to twice the distance, and the
 global route read wire delays of 1,000 to 5,000 ps per mm on the bank
 reads into the lanes' source registers and on the loader's write data.
 With both settings the repair on global routes ended 12.9 ps short, on
@@ -831,10 +848,186 @@ and cost 48 ps.
 The port paths of section 13.2 end at the state loader's write, phase and
 count registers and at the result merge's result and buffer registers.
 These registers also start paths into the banks and are fed from every
-lane, so the grade leaves them to the timing-driven placer; no script
-moves them toward their pins.
+lane, so the grade leaves them to the timing-driven placer. Section 13.4
+planned regions at their pins; held there in run 016 they made the
+control paths from the lanes longer and placement worse, so those regions
+are not made.
 
-13.4 Clock tree
+13.4 Bank field
+---------------
+
+The grade's fourth layout attempt builds the bank field that section 8
+plans, with a crossbar slice in each bank channel, the last choice of each
+read beside its lane, and each lane in its band beside its overlay. Run
+015 laid the grade out on release 1.0's field with release 1.1's crossbar,
+one flat AND-OR per lane and bit. The placer put those ORs in the centre
+passage and the south band, so the read data of banks 0 to 3 and of banks
+4 to 7 crossed banks 2 and 3 or 4 and 5 sideways. Over a macro only M5 to
+M7 carry signals, so M6 is the one horizontal layer there, and the core
+grid's M6 straps (pairs of 0.288 um every 2.7 um) take about 30% of its
+tracks. On the two routed layouts nearest closure (kept and ncd25) the
+router's faults sat on M6 over AV1 banks 3 and 5.
+
+The columns and passages of the middle band (y 49.68 to 143.40 um) are
+listed below. The even AV1 banks form the upper row (y 96.60 to
+143.40 um) and the odd banks the lower row (y 49.68 to 96.48 um). The
+scripts find every column, channel and passage from the macros by query.
+
+.. table:: Columns and passages of the middle band
+
+   ==================  ==================  ==========================================
+   Column              x, um               Pins and contents
+   ==================  ==================  ==========================================
+   west logic          2.16 to 13.446      descriptor and result pins at the west
+                                           edge of the core
+   AV1 banks 0 and 1   13.446 to 46.696    bank pins on the east edge
+   west channel        46.696 to 71.712    pins of banks 0 to 3, west slice
+   AV1 banks 2 and 3   71.712 to 104.962   bank pins on the west edge
+   centre passage      104.962 to 119.988  no bank pins
+   AV1 banks 4 and 5   119.988 to 153.238  bank pins on the east edge
+   east channel        153.238 to 178.254  pins of banks 4 to 7, east slice
+   AV1 banks 6 and 7   178.254 to 211.504  bank pins on the west edge
+   east logic          211.504 to 224.748  faces the HEVC bank pins
+   HEVC banks 0 to 3   224.748 to 239.378  bank pins on the west edge
+   ==================  ==================  ==========================================
+
+Crossbar slices. For each lane, the OR of the four AV1 banks that face a
+channel is formed in that channel by a slice of the crossbar, and only the
+last choice between the two channels is made beside the lane. The parts
+of the grade's crossbar are listed below.
+
+.. table:: Crossbar of the grade
+
+   ===================================  ==============================================  =======================
+   Part                                 Function                                        Place
+   ===================================  ==============================================  =======================
+   u_crossbar.g_slice[0].u_slice        OR of banks 0 to 3 for each lane, by grant      west channel
+   u_crossbar.g_slice[1].u_slice        OR of banks 4 to 7 for each lane, by grant      east channel
+   u_crossbar.channel_data[1:0][3:0]    each slice's word for each lane, kept nets      along the channels
+   last choice                          OR of the two channels' words of a lane         with the lane
+   HEVC select                          OR of the four HEVC banks' fields, by grant     with the lane
+   source select                        R-stage choice of the AV1 source (section 3.3)  with the lane
+   ===================================  ==============================================  =======================
+
+The slices come from the grade's own RTL patch (fast/rtl.patch), which
+make applies to a copy of release 1.1's patched RTL, so rtl/ is
+unchanged. The patch adds the module bank_slice (bank_slice.sv) and one
+instance of it per channel inside the crossbar. Synthesis keeps the nets
+channel_data, so each channel's OR stays a cone of its own that placement
+can hold in the channel. The grant registers av1_select and hevc_select
+keep their names and indexes, and the assertion that a lane is granted at
+most one bank a cycle stays. The change is logic restructured within the
+R stage, with the register set and every port's cycle behaviour kept.
+make fast-equiv-rtl proves the grade's synthesized netlist equal to
+release 1.1's RTL, and make fast-equiv proves the same netlist equal to
+the grade's RTL.
+
+Only bits 234:0 of a word are used (the 235-bit CDF word), so each
+channel carries 940 read wires, north to lanes 0 and 1 and south to lanes
+2 and 3, on M3, M5 and M7 along the channel. The plan feared that the
+loader's 256-bit write bus to the upper banks would bring the middle of a
+channel to about 1,250 wires against about 1,345 free vertical tracks
+(93%), and meant to run it over the bank columns on M5 and M7. No route
+guide does so: on the grade's placed layout the track budget counts 93
+nets at the west channel's middle and 49 at the east one's, under 7% of
+their free tracks, and the router leaves no fault there (run 016).
+
+Grid over the macros. Over the twelve large macros (the eight AV1 banks
+and the four overlays) M6 is thinned to a few strap pairs per macro,
+joined to M5 below and M7 above. Their number is the setting
+macro_m6_pairs in fast/settings.tcl. M6 is not removed, because the
+macros' M4 supply pins join only M5 and every via from M5 up passes M6.
+The grade keeps three pairs, which leave 702 of a bank's 732 M6 tracks
+free where release 1.1's grid leaves 562. The cell areas keep the straps
+and mesh of section 8.4. The HEVC banks, where the drop is worst, get a
+grid of their own with M5 straps every 0.9 um and M6 straps every
+1.35 um (hevc_grid_pitches), which join their M4 supply pins to M7 over
+more vias. Before any route the drop is estimated on the placed layout
+and compared with release 1.1's grid on the same placement (make
+fast-ir-estimate). The estimate only compares grids, and the sign-off's IR
+check holds the drop at 2.44% on each rail. Run 016 gives both.
+
+Regions. fast/field.tcl makes the regions of the bank field by query from
+the macros, the pins and the instance names, and the setting
+field_regions selects those that are made. The regions are listed below.
+
+.. table:: Regions of the bank field
+
+   ==========================================  =======================================================  ========
+   Cells                                       Place                                                    Held
+   ==========================================  =======================================================  ========
+   crossbar slices and their grant registers   their channels                                           yes
+   each lane                                   its half band beside its overlay, with the end of the    no
+                                               channel on its side for the area it lacks
+   X stage of each lane (x_source, x_rate      the inner edge of the lane's half band, on the centre    no
+   and the cells between the channel outputs   line between the two channel mouths
+   and them)
+   state loader                                at the state-load pins on the south edge                 no
+   result merge and end token                  at the result pins on the west edge                      no
+   descriptor dispatch                         below the result merge at the descriptor pins            no
+   ==========================================  =======================================================  ========
+
+A lane's region is sized from the lane's cell area at the grade's
+placement density of 0.62 with the growth that run 015's kept layout saw
+from floorplan to placement (1.17). A lane then needs about 4,130 um2,
+where its half of the band gives 3,800 to 3,860 um2 less its X stage, so
+the region takes the end of the channel on its side at the mouth. The X
+stage stands between the two channel mouths so that a corner lane's bank
+reads run from both channels to one place.
+
+Only the slices are held. Run 016 held the lanes, their X stages and the
+port units as planned, and found placement 101 to 270 ps short and the
+global route's repair 299 ps short with 37% of the die above what the
+detailed route can fill: the lanes stretch between their overlays and the
+centre line, the control paths between the lanes and the units at the
+west edge run 114 to 220 um, and the lanes' channel ends crowd the bank
+pins. With the slices alone in their channels the lanes still settle
+mostly in their bands beside their overlays (69 to 83% of each lane's
+registers lie in its half band), the layout routes without a fault and
+closes 625 ps. Each lane's half band is kept in the database as the
+property region_laneN, and make fast-check-lanes measures each lane's
+registers against it and reports each region's fill. That check stays
+open, listed in tb/pending.
+
+Track budget. Before a global route is judged, make fast-track-budget
+counts from the placed netlist and the floorplan the signal nets that
+must cross each passage, channel mouth and macro column, and compares
+them, per layer, with the tracks that the grid leaves free. It also gives
+each lane's longest bank-read wire, from a bank's read-data pins to the
+lane's x_source registers, against a wire budget of 27 ps, which is
+derived below from release 1.1's worst bank read (AV1 bank 6 into lane
+0's x_source[136]).
+
+.. table:: Wire budget of the bank read
+
+   ==============================================  ========
+   Item                                            ps
+   ==============================================  ========
+   macro clock-to-output, derated                  240
+   eight cells of the crossbar and source select   307
+   nets                                            78.6
+   lost to the clocks                              12
+   slack at 680 ps                                 +3.4
+   slack at 625 ps                                 -51.6
+   nets at zero slack, cells and clocks unchanged  27.0
+   ==============================================  ========
+
+The script converts length to delay at 0.33 ps per um, within the 320 to
+335 ps per mm that run 015 gives as the best for these wires, so the
+budget is about 82 um. Gains in the cells and clocks (section 13.2) add to
+it. At that rate lane 1's 165 um read takes about 54 ps, so the bank read
+closes only if those gains cover the rest.
+
+Routed trials. A routed trial is judged first by its router faults and
+then by its timing. A layout with faults cannot be extracted, signed off
+or held to the loop check, so zero faults is the first gate. A track
+count within supply does not rule faults out, since every routed layout
+of run 015 whose overflow was recorded had a global route without
+overflow. Each routed trial records the timing of its global route beside
+its routed timing, because run 015's routed layouts read 48 ps worse than
+their global routes, where release 1.0's read 10 to 20 ps better.
+
+13.5 Clock tree
 ---------------
 
 The clock tree is built with the method of section 8.5: the register tree
@@ -852,7 +1045,7 @@ The tree tool's own skew on purpose (for late inputs, or spent on data
 paths) gained nothing on the grade's worst ends in run 015 and is not
 used.
 
-13.5 Update loop and register sizing
+13.6 Update loop and register sizing
 ------------------------------------
 
 Synthesis maps the logic against the 625 ps clock at high effort, and the
@@ -867,18 +1060,20 @@ global route read 16 to 76 ps worse after repair in each of four pairs of
 trials (run 015). The loop stays one cycle with no exception, and the loop check also times the
 X-stage registers into the update register (design review GR-1).
 
-13.6 Power grid
+13.7 Power grid
 ---------------
 
-The grid of section 8.4 is kept, with its rails, straps and mesh. The
-power rises with the clock: of release 1.1's 114.4 mW, 20.4 mW is the
-stated macro power and the other 94.0 mW scales to about 102 mW at
-625 ps, which would take the drop from 2.44% to about 2.62%. The drop is
-worst at the HEVC memories near the east edge, so the grid is made
-denser there until the sign-off's IR analysis reads at most 2.44% on each
-rail.
+The grid of section 8.4 is kept, with its rails, straps and mesh, but for
+M6 over the twelve large macros, which the bank field thins, and M5 and M6
+over the four HEVC banks, which it makes denser (section 13.4). The power
+rises with the clock: of release 1.1's 114.4 mW, 20.4 mW is the stated
+macro power and the other 94.0 mW scales to about 102 mW at 625 ps, which
+would take the drop from 2.44% to about 2.62%. The drop is worst at the
+HEVC memories near the east edge. With release 1.1's straps there the
+sign-off read 2.70% at HEVC bank 2; with M5 every 0.9 um and M6 every
+1.35 um over the HEVC banks it holds 2.44% on each rail (run 016).
 
-13.7 Scan, RTL and equivalence
+13.8 Scan, RTL and equivalence
 ------------------------------
 
 The scan flops are swapped in after the floorplan and stitched by place
@@ -887,15 +1082,18 @@ which keeps each chain within one flop of the others and puts a lockup
 latch where a chain passes from pclk to clk flops. The chains differ from
 release 1.1's in order, length and polarity, so the grade is a drop-in in
 functional mode, while test patterns are generated again from the grade's
-chain table in the integration notes. The RTL is release
-1.1's patched copy, unchanged, so its equality with release 1.1's RTL
-holds by identity, and the sign-off proves the grade's netlist equal to
-it. A change of the RTL would be made only where a timing report shows a
-path that placement, the clock tree, sizing, threshold voltage and mapping
-cannot close, and would keep every port's cycle behaviour. Synthesis keeps
-every register (no retiming), as in release 1.0.
+chain table in the integration notes. The RTL is release 1.1's patched
+copy with the grade's crossbar slices (section 13.4), made because run
+015's routed layouts could not carry the flat crossbar's read data. The
+sign-off proves the grade's netlist equal to the grade's RTL, and make
+fast-equiv-rtl proves its synthesized netlist equal to release 1.1's RTL,
+with registers paired by name. Any further change of the RTL would be made
+only where a timing report shows a path that placement, the clock tree,
+sizing, threshold voltage and mapping cannot close, and would keep every
+port's cycle behaviour. Synthesis keeps every register (no retiming), as
+in release 1.0.
 
-13.8 Hand-off
+13.9 Hand-off
 -------------
 
 The grade is signed off as drawknife_fast, with its own design
@@ -907,9 +1105,12 @@ reset run, the loop check and the SLVT share. The views are those of
 release 1.1 (GDS, LEF, Liberty at SS and FF with the sign-off's derates,
 netlist, SPEF and SDC), made from the grade's layout and read back once.
 The testbench runs at 0.625 ns (+period_ns), so throughput, burst and
-latency and the power workload are measured at the grade's clock. Run 015
-left the grade with no layout that routes clean (runs/015-grade-placement.rst):
-its best routed layout reads -58.0 ps of setup in the flow's extraction and
-its router leaves 69 faults, so the views, the sign-off run and the own
-checks that need extracted wires were not made, and the grade is not
-signed off.
+latency and the power workload are measured at the grade's clock. The
+hand-off comes from the grade's ECO stage (fast/eco.tcl), which runs on the
+routed layout: it puts back a buffer between each port and its logic
+where repair joined them, routes the nets it touched again, repairs
+timing on extracted wires with a 10 ps margin, and gives a register that
+still ends a setup miss its LVT twin of the same footprint. Run 015 left
+the grade with no layout that routes clean; run 016's layout on the bank
+field routes clean and is the one signed off
+(runs/016-grade-bank-field.rst).

@@ -16,7 +16,7 @@ read_sdc $func_sdc
 source $flow_dir/scan_swap.tcl
 
 # Registers, clock gates and lockup latches in the grade's threshold
-# voltage (specification 13.5): each cell of the same drive and footprint.
+# voltage (specification 13.6): each cell of the same drive and footprint.
 if {$register_vt ne ""} {
     set swapped 0
     foreach inst [[ord::get_db_block] getInsts] {

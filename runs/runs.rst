@@ -15,29 +15,32 @@ and fill; area is the standard-cell area in um2.
 
 .. table:: Runs
 
-   ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
-   Run   Commit    Stage reached   WNS     TNS    Hold    Overflow  DRC    Cells   Area    Record
-   ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
-   001   2d4c9fb   synthesis       --      --     --      --        --     63,592  10,618  001-first-synthesis.rst
-   002   2d4c9fb   placement       -151.5  --     --      --        --     --      --      002-first-placement.rst
-   003   2d4c9fb   global route    +12.0   0.0    -4.9    0         --     69,203  --      002-first-placement.rst
-   004   78d024b   detailed route  +1.5    0.0    +4.1    0         0      78,368  --      004-first-signoff.rst
-   005   78d024b   sign-off        -0.2    -0.5   +5.0    0         28     78,368  12,024  004-first-signoff.rst
-   006   76768eb   sign-off        +13.3   0.0    +7.8    0         0      77,798  --      006-signoff-pass.rst
-   007   3d3dace   sign-off        +14.4   0.0    +8.3    0         0      78,882  12,044  006-signoff-pass.rst
-   008   d7b25d7   sign-off        +3.2    0.0    +8.4    0         0      79,739  12,110  008-head-signoff.rst
-   009   5638d9c   release         +3.2    0.0    +8.4    0         0      79,739  12,110  009-release.rst
-   010   897e391   sign-off slack  +3.2    0.0    +8.4    --        --     79,739  --      010-flow-against-signoff.rst
-   011   e96d923   ECO, routed     +11.0   0.0    +8.3    --        0      80,916  --      011-count-eco.rst
-   012   1749b5b   sign-off, 1.1   +3.4    0.0    +7.7    --        0      80,916  12,303  012-release-1.1.rst
-   013   7a3ae0b   sign-off slack  +3.4    0.0    +8.9    --        0      80,864  12,297  013-count-eco-repair.rst
-   014   d3e1fff   release, 1.1    +3.4    0.0    +8.9    --        0      80,864  12,297  014-release-1.1.rst
-   015   b651b9f   detailed route  -58.0   -639.8 +3.1    0         69     80,455  --      015-grade-placement.rst
-   ====  ========  ==============  ======  =====  ======  ========  =====  ======  ======  ==============================
+   ===  =======  ==============  ======  ======  ====  ========  ===  ======  ======  ============================
+   Run  Commit   Stage reached   WNS     TNS     Hold  Overflow  DRC  Cells   Area    Record
+   ===  =======  ==============  ======  ======  ====  ========  ===  ======  ======  ============================
+   001  2d4c9fb  synthesis       --      --      --    --        --   63,592  10,618  001-first-synthesis.rst
+   002  2d4c9fb  placement       -151.5  --      --    --        --   --      --      002-first-placement.rst
+   003  2d4c9fb  global route    +12.0   0.0     -4.9  0         --   69,203  --      002-first-placement.rst
+   004  78d024b  detailed route  +1.5    0.0     +4.1  0         0    78,368  --      004-first-signoff.rst
+   005  78d024b  sign-off        -0.2    -0.5    +5.0  0         28   78,368  12,024  004-first-signoff.rst
+   006  76768eb  sign-off        +13.3   0.0     +7.8  0         0    77,798  --      006-signoff-pass.rst
+   007  3d3dace  sign-off        +14.4   0.0     +8.3  0         0    78,882  12,044  006-signoff-pass.rst
+   008  d7b25d7  sign-off        +3.2    0.0     +8.4  0         0    79,739  12,110  008-head-signoff.rst
+   009  5638d9c  release         +3.2    0.0     +8.4  0         0    79,739  12,110  009-release.rst
+   010  897e391  sign-off slack  +3.2    0.0     +8.4  --        --   79,739  --      010-flow-against-signoff.rst
+   011  e96d923  ECO, routed     +11.0   0.0     +8.3  --        0    80,916  --      011-count-eco.rst
+   012  1749b5b  sign-off, 1.1   +3.4    0.0     +7.7  --        0    80,916  12,303  012-release-1.1.rst
+   013  7a3ae0b  sign-off slack  +3.4    0.0     +8.9  --        0    80,864  12,297  013-count-eco-repair.rst
+   014  d3e1fff  release, 1.1    +3.4    0.0     +8.9  --        0    80,864  12,297  014-release-1.1.rst
+   015  b651b9f  detailed route  -58.0   -639.8  +3.1  0         69   80,455  --      015-grade-placement.rst
+   016  528ced4  sign-off, 2.0   +2.8    0.0     +5.5  0         0    77,205  12,127  016-grade-bank-field.rst
+   ===  =======  ==============  ======  ======  ====  ========  ===  ======  ======  ============================
 
 Run 015 is the 1.6 GHz grade (release 2.0) at 625 ps, timed by the flow's
 own extraction of its best routed layout, whose router left 69 faults;
-its trials are in its record.
+its trials are in its record. Run 016 is the grade on the bank field of
+specification 13.4, signed off from a clean clone of 528ced4 with
+--record.
 
 Run 002 is the placement before setup repair, and run 003 the same
 placement after repair with its first global route; hold in 003 is with

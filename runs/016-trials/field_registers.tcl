@@ -1,0 +1,7 @@
+# As field_all, without the dispatch's region; with field_registers.patch
+# the loader's and result merge's regions hold their registers alone
+set lane_region_members field
+set field_regions       {slice0 slice1 x0 x1 x2 x3 lane0 lane1 lane2 lane3 loader merge}
+set lane_channel_ends   1
+set channel_density     ""
+set grid_over_macros    dense
