@@ -163,8 +163,17 @@ same figures as in section 4. runs/signoff.csv had no row for
 drawknife_fast, so the grade's sign-off inside the recipe would fail its
 record check; the recipe was stopped there, and the grade's sign-off was
 run by hand in the same clone with ``--record`` (the recipe's
-FAST_SIGNOFF_FLAGS form), followed by ``make fast-check-own``. The row it
-wrote is committed in runs/signoff.csv.
+FAST_SIGNOFF_FLAGS form), followed by ``make fast-check-own``. It gave
+SIGNOFF PASS for drawknife_fast (29 passed; lock, antenna, rebuilt, levels
+and record not applicable, the last because the run wrote its 20 figures),
+and the own checks passed (4 of 4). The row it wrote is committed in
+runs/signoff.csv.
+
+::
+
+   SIGNOFF PASS drawknife: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS drawknife_count: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNOFF PASS drawknife_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
 .. table:: Sign-off of release 2.0, run 016
 

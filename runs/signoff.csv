@@ -39,3 +39,23 @@ drawknife_count,setup_slack_ns,0.003351
 drawknife_count,synth_cells,65201
 drawknife_count,timed_endpoints,68242
 drawknife_count,wire_length_um,1.05759e+06
+drawknife_fast,bench_burst_rate,1
+drawknife_fast,bench_result_latency,9
+drawknife_fast,bench_rotation_rate,1
+drawknife_fast,bench_throughput,3.9838
+drawknife_fast,bench_throughput_own_split,3.9859
+drawknife_fast,bench_workload_end_ns,1556.4
+drawknife_fast,bench_workload_start_ns,420.4
+drawknife_fast,cell_area_um2,12126.5
+drawknife_fast,core_area_um2,44963.1
+drawknife_fast,die_area_um2,46825.3
+drawknife_fast,excepted_endpoints,98
+drawknife_fast,exceptions,10
+drawknife_fast,hold_slack_ns,0.0055
+drawknife_fast,max_delays_ns,0.625
+drawknife_fast,period_ns,0.625
+drawknife_fast,power_mw,121.945
+drawknife_fast,setup_slack_ns,0.002849
+drawknife_fast,synth_cells,63636
+drawknife_fast,timed_endpoints,68570
+drawknife_fast,wire_length_um,1.0345e+06
