@@ -5,13 +5,29 @@
 
 set block [ord::get_db_block]
 
+# The router writes its report on every route, a clean one included, and
+# the ECO stages copy it when they do not route. A missing report or a line
+# that is not one of the router's three forms stops the stage, so that an
+# unread count never reads as zero.
+if {![file readable $out_dir/drc.rpt]} {
+    error "report_routing: no readable router report $out_dir/drc.rpt"
+}
 set markers 0
-if {[file exists $out_dir/drc.rpt]} {
-    set file [open $out_dir/drc.rpt]
-    foreach line [split [read $file] \n] {
-        if {[string match "*violation type:*" $line]} { incr markers }
+set boxes   0
+set file [open $out_dir/drc.rpt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*violation type: } $line]} {
+        incr markers
+    } elseif {[regexp {^\s*bbox = \( *[-0-9.e]+, *[-0-9.e]+ *\) - \( *[-0-9.e]+, *[-0-9.e]+ *\) on Layer \S+\s*$} $line]} {
+        incr boxes
+    } elseif {![regexp {^\s*srcs:} $line] && [string trim $line] ne ""} {
+        close $file
+        error "report_routing: unparsed line in $out_dir/drc.rpt: $line"
     }
-    close $file
+}
+close $file
+if {$boxes != $markers} {
+    error "report_routing: $markers violations but $boxes boxes in $out_dir/drc.rpt"
 }
 
 set unrouted {}
