@@ -63,13 +63,22 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend x_sources {*}[get_pins -quiet "g_lane?$lane?.u_lane.x_*/QN"]
     lappend sinks {*}[inputs $lane]
 }
+if {![llength $sources] || ![llength $sinks]} {
+    fail "no update register g_lane*.u_lane.ur_* to trace the loop from"
+}
 lassign [cone_of $sources $sinks] cone cone_cells cone_masters
 puts "Loop cone: [dict size $cone] pins in [dict size $cone_cells] cells"
+if {![dict size $cone]} {
+    fail "the loop cone holds no pin"
+}
 if {![llength $x_sources]} {
     fail "no X-stage register output g_lane*.u_lane.x_*/QN"
 }
 lassign [cone_of $x_sources $sinks] x_cone x_cone_cells x_cone_masters
 puts "X-stage cone: [dict size $x_cone] pins in [dict size $x_cone_cells] cells"
+if {![dict size $x_cone]} {
+    fail "the X-stage cone holds no pin"
+}
 
 # --------------------------------------------------------------------------
 # Case analysis and disabled arcs off the loop
@@ -103,6 +112,8 @@ namespace eval probe {
                 lappend objects {*}[lindex $args $index]
             }
         }
+        # A port lies on no path between two registers, so it can't touch
+        # either cone; any other kind of object stops the check.
         foreach object $objects {
             set name [get_name $object]
             foreach {prefix what} {"" "the loop" x_ "the X-stage paths into the update register"} {
@@ -110,7 +121,11 @@ namespace eval probe {
                     Pin         { set hit [dict exists [set ::${prefix}cone] [get_full_name $object]] }
                     Instance    { set hit [dict exists [set ::${prefix}cone_cells] [get_full_name $object]] }
                     LibertyCell { set hit [dict exists [set ::${prefix}cone_masters] $name] }
-                    default     { set hit 0 }
+                    Port        { set hit 0 }
+                    default {
+                        fail "set_disable_timing on $name: a [sta::object_type $object] can't be matched against $what"
+                        set hit 0
+                    }
                 }
                 if {$hit} {
                     fail "set_disable_timing on $name disables arcs of $what"

@@ -50,6 +50,12 @@ proc sdc_commands {path} {
             set text ""
         }
     }
+    if {$text ne ""} {
+        error "check-loop: $path ends inside the command of line $first"
+    }
+    if {![llength $commands]} {
+        error "check-loop: no commands in $path"
+    }
     return $commands
 }
 
