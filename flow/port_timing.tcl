@@ -83,18 +83,32 @@ if {$source eq "model"} {
 
     # Top level with the block's ports, one to one
     set file [open $views_dir/drawknife.v]
+    set header ""
     set declarations {}
     set connections {}
     while {[gets $file line] >= 0} {
+        if {![llength $declarations] && ($header ne "" || [regexp {^\s*module\s} $line])} {
+            append header $line " "
+        }
         if {[regexp {^\s*(input|output|inout)\s+(\[[0-9]+:[0-9]+\]\s*)?(\w+)\s*;} $line -> direction range name]} {
             lappend declarations "  $direction $range$name;"
             lappend connections [format "    .%s(%s)" $name $name]
+        } elseif {[regexp {^\s*(input|output|inout)\M} $line]} {
+            close $file
+            error "port_timing: unparsed port declaration in $views_dir/drawknife.v: $line"
         } elseif {[llength $declarations] && ![regexp {^\s*(wire|//|$)} $line]} {
             break
         }
     }
     close $file
+    if {![llength $declarations]} {
+        error "port_timing: no port declarations in $views_dir/drawknife.v"
+    }
     set names [lmap connection $connections {regsub {^\s*\.(\w+).*} $connection {\1}}]
+    if {![regexp {^\s*module\s+drawknife\s*\(([^)]*)\)\s*;} $header -> listed]
+            || [lsort [regsub -all {[\s,]+} [string trim $listed] " "]] ne [lsort $names]} {
+        error "port_timing: the port declarations of $views_dir/drawknife.v do not match its module header"
+    }
     set file [open $out_dir/top_$corner.v w]
     puts $file "module top ([join $names {, }]);"
     puts $file [join $declarations \n]
