@@ -16,10 +16,17 @@ puts $file "scene      pins over (scan_en free in shift mode)"
 foreach scene {shift_ss shift_ff} {
     report_check_types -scenes $scene -max_slew -max_capacitance -violators \
         > $out_dir/scan_enable_$scene.rpt
+    # Every line must be a section title, a table head or a violator row,
+    # so that a report of another form never reads as no pin over.
     set count 0
     set report [open $out_dir/scan_enable_$scene.rpt]
     foreach line [split [read $report] "\n"] {
-        if {[string match *VIOLATED* $line]} { incr count }
+        if {[regexp {^\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line]} {
+            incr count
+        } elseif {![regexp {^(\s*|max (slew|capacitance)|Pin\s+Limit\s+(Slew|Cap)\s+Slack|-+)$} $line]} {
+            close $report
+            error "scan_enable_slew: unparsed line in $out_dir/scan_enable_$scene.rpt: $line"
+        }
     }
     close $report
     puts $file [format "%-10s %d" $scene $count]
