@@ -24,13 +24,23 @@ CORNERS = ("ss", "ff")
 RESETS = ("rst_n", "presetn")
 
 
+def read_lines(path):
+    try:
+        return path.read_text().splitlines()
+    except OSError as error:
+        sys.exit("port_compare.py: cannot read %s: %s" % (path, error.strerror))
+
+
 def group_slacks(path):
     slacks = {}
-    for line in path.read_text().splitlines():
+    for line in read_lines(path):
         fields = line.split()
         if len(fields) >= 4 and fields[1] in ("inputs", "outputs") and fields[2] in ("setup", "hold"):
             key = tuple(fields[:3])
-            slacks[key] = None if fields[3] == "no" else (float(fields[3]), abs(float(fields[4])))
+            try:
+                slacks[key] = None if fields[3:5] == ["no", "path"] else (float(fields[3]), abs(float(fields[4])))
+            except (ValueError, IndexError):
+                sys.exit("port_compare.py: unparsed group line in %s: %s" % (path, line))
     if not slacks:
         sys.exit("port_compare.py: no port groups in %s" % path)
     return slacks
@@ -38,9 +48,12 @@ def group_slacks(path):
 
 def port_slacks(path):
     slacks = {}
-    for line in path.read_text().splitlines():
-        name, check, slack, crpr = line.split()
-        slacks[(name, check)] = (float(slack), abs(float(crpr)))
+    for line in read_lines(path):
+        try:
+            name, check, slack, crpr = line.split()
+            slacks[(name, check)] = (float(slack), abs(float(crpr)))
+        except ValueError:
+            sys.exit("port_compare.py: unparsed port line in %s: %s" % (path, line))
     if not slacks:
         sys.exit("port_compare.py: no ports in %s" % path)
     return slacks
@@ -52,9 +65,11 @@ OUTPUTS = {}
 def output_port(folder, corner, name):
     # The top netlist written by the model session names each port's direction.
     if corner not in OUTPUTS:
-        text = (folder / ("top_%s.v" % corner)).read_text()
-        OUTPUTS[corner] = {line.split()[-1].rstrip(";") for line in text.splitlines()
+        path = folder / ("top_%s.v" % corner)
+        OUTPUTS[corner] = {line.split()[-1].rstrip(";") for line in read_lines(path)
                            if line.strip().startswith("output")}
+        if not OUTPUTS[corner]:
+            sys.exit("port_compare.py: no outputs in %s" % path)
     return name.split("[")[0] in OUTPUTS[corner]
 
 
@@ -66,6 +81,10 @@ def main():
     # Worst slack by group
     flat = {corner: group_slacks(folder / ("flat_%s.rpt" % corner)) for corner in CORNERS}
     model = {corner: group_slacks(folder / ("model_%s.rpt" % corner)) for corner in CORNERS}
+    for corner in CORNERS:
+        for name, table in (("flat", flat), ("model", model)):
+            if set(table[corner]) != set(flat["ss"]):
+                sys.exit("port_compare.py: %s_%s.rpt and flat_ss.rpt list different port groups" % (name, corner))
     print("%-7s %-8s %-6s" % ("group", "ports", "check")
           + "".join("  %8s %8s %6s %5s" % (corner + " flat", "model", "diff.", "crpr") for corner in CORNERS))
     for key in flat["ss"]:
