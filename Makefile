@@ -107,6 +107,7 @@ $(BUILD)/global_route/drawknife.guide: $(BUILD)/global_route/inputs.stamp
 	FLOW_IN=$(BUILD)/place FLOW_OUT=$(@D) \
 	    $(LAYOUT) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || { tail -20 $(@D)/global_route.log; exit 1; }
 	@sed -n '/Final congestion report/,/^Total/p' $(@D)/global_route.log | tee $(@D)/overflow.rpt
+	@grep -q '^Total' $(@D)/overflow.rpt || { echo "global_route: no whole congestion report in $(@D)/global_route.log"; exit 1; }
 
 cts: $(BUILD)/cts/drawknife.def
 $(BUILD)/cts/drawknife.def: $(BUILD)/cts/inputs.stamp
