@@ -327,18 +327,24 @@ FAST_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
 # Release 1.0's layout is rebuilt, the 1.1 ECO applied to it, the grade laid
 # out from synthesis, and the three are signed off one after the other,
 # each followed by the own checks. Every step runs even when one before it
-# failed; the grade's layout and views are built inside the recipe, so that
-# a grade whose route does not close stops only its own sign-off.
+# failed. The grade's layout and views are built inside the recipe, beside
+# the first two sign-offs, so that a grade whose route does not close stops
+# only its own sign-off. Each part prints its wall time.
 signoff: gds views count-cases count-gds count-views
-	@status=0; \
-	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-own || status=1; \
-	signoff run signoff/drawknife_count.toml -j 8 $(COUNT_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory count-check-own || status=1; \
-	if $(MAKE) --no-print-directory fast-gds fast-views; then \
-	    signoff run signoff/drawknife_fast.toml -j 8 $(FAST_SIGNOFF_FLAGS) || status=1; \
-	else echo "signoff: the grade's layout or views could not be built; drawknife_fast not run"; status=1; fi; \
-	$(MAKE) --no-print-directory fast-check-own || status=1; \
+	@status=0; start=$$(date +%s); \
+	part() { echo "signoff: $$1 ended after $$(( $$(date +%s) - start )) s"; }; \
+	mkdir -p $(FAST); \
+	$(MAKE) --no-print-directory fast-gds fast-views > $(FAST)/signoff_build.log 2>&1 & fast_build=$$!; \
+	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS) || status=1; part "drawknife"; \
+	$(MAKE) --no-print-directory check-own || status=1; part "check-own"; \
+	signoff run signoff/drawknife_count.toml -j 8 $(COUNT_SIGNOFF_FLAGS) || status=1; part "drawknife_count"; \
+	$(MAKE) --no-print-directory count-check-own || status=1; part "count-check-own"; \
+	if wait $$fast_build; then \
+	    cat $(FAST)/signoff_build.log; part "the grade's layout and views"; \
+	    signoff run signoff/drawknife_fast.toml -j 8 $(FAST_SIGNOFF_FLAGS) || status=1; part "drawknife_fast"; \
+	else tail -20 $(FAST)/signoff_build.log; \
+	    echo "signoff: the grade's layout or views could not be built; drawknife_fast not run"; status=1; fi; \
+	$(MAKE) --no-print-directory fast-check-own || status=1; part "fast-check-own"; \
 	exit $$status
 
 clean:
