@@ -213,6 +213,14 @@ $(FAST)/views/drawknife_ff.lib: $(FAST)/views/inputs.stamp
 	@grep -h -E 'lef_supplies:|derate_model.py:' $(@D)/views_ss.log $(@D)/views_ff.log $(@D)/views_tt.log
 	@ls -l $(@D)
 
+# Supply feed points of the grade's sign-off, from its final grid by
+# release 1.0's generator.
+.PHONY: fast-power-sources
+fast-power-sources: $(FAST)/eco/drawknife.def flow/power_sources.tcl
+	FLOW_IN=$(FAST)/eco FLOW_OUT=fast/power_sources.toml \
+	    $(LAYOUT) flow/power_sources.tcl > $(FAST)/eco/power_sources.log 2>&1 || { tail -20 $(FAST)/eco/power_sources.log; exit 1; }
+	@grep -c M9 fast/power_sources.toml
+
 # --------------------------------------------------------------------------
 # Figures
 # --------------------------------------------------------------------------
