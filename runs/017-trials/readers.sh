@@ -46,6 +46,34 @@ case_of() {
 printf '%-26s %-9s %-8s %s\n' reader case status "first line of the error"
 
 # --------------------------------------------------------------------------
+# Routing report: the router's report of the stage
+# --------------------------------------------------------------------------
+
+# The session stands in for a route stage: the placed design, no antenna
+# count, and the stage's folder with the report gone, cut short or with a
+# line of another form.
+mkdir -p "$work/routing/missing" "$work/routing/truncated" "$work/routing/unparsed"
+cat > "$work/routing.tcl" <<'EOF'
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_db $::env(ROUTING_DB)
+set out_dir $::env(ROUTING_OUT)
+set antennas 0
+source flow/report_routing.tcl
+EOF
+printf 'violation type: Short\n  srcs: net:a net:b\n' > "$work/routing/truncated/drc.rpt"
+printf 'violation type: Short\n  srcs: net:a net:b\n  bbox = ( 1.0, 2.0 ) - ( 1.1, 2.1 ) on Layer M2\n12 violations left\n' \
+    > "$work/routing/unparsed/drc.rpt"
+
+routing() {
+    ROUTING_DB=$database ROUTING_OUT=$work/routing/$1 $LAYOUT "$work/routing.tcl"
+}
+case_of flow/report_routing missing routing missing
+case_of flow/report_routing garbled routing truncated
+case_of flow/report_routing unparsed routing unparsed
+
+# --------------------------------------------------------------------------
 # Loop checks: the functional SDC
 # --------------------------------------------------------------------------
 
