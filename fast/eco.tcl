@@ -94,21 +94,10 @@ source $flow_dir/modes.tcl
 repair_narrow_miss $rcx_rules $setup_margin $hold_margin $out_dir/drc.rpt
 source $flow_dir/supplies.tcl
 
-# A register that still ends a setup miss takes its LVT twin, which has the
-# same footprint and pins, so no wire changes: on the grade the last miss
-# ended on an RVT scan flop with 35 ps of setup time.
-set swapped 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
-    set inst   [$block findInst [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^((SDF|DFF)[A-Za-z0-9]+_ASAP7_75t_)R$} $master -> stem]} continue
-    set twin [[ord::get_db] findMaster ${stem}L]
-    if {$twin eq "NULL"} continue
-    $inst swapMaster $twin
-    puts $file "register to LVT: [$inst getName] ($master)"
-    incr swapped
-}
-puts $file "registers to LVT: $swapped"
+# A register that still ends a setup miss takes its LVT twin: on the grade
+# the last miss ended on an RVT scan flop with 35 ps of setup time.
+source [file join [file dirname [file normalize [info script]]] lvt_swap.tcl]
+swap_late_registers $file
 close $file
 
 set antennas [check_antennas -report_file $out_dir/antennas.rpt]

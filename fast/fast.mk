@@ -58,7 +58,7 @@ $(FAST)/route/inputs.stamp: $(FAST)/cts/drawknife.def FORCE
 	$(call stamp,$< $(FAST_SCENES) fast/route.tcl $(REPORTS))
 
 $(FAST)/eco/inputs.stamp: $(FAST)/route/drawknife.def FORCE
-	$(call stamp,$< $(FAST_SCENES) fast/eco.tcl flow/port_buffers.tcl $(REPORTS))
+	$(call stamp,$< $(FAST_SCENES) fast/eco.tcl fast/lvt_swap.tcl flow/port_buffers.tcl $(REPORTS))
 
 # --------------------------------------------------------------------------
 # Stages
