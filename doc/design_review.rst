@@ -670,4 +670,9 @@ The table below lists the findings of every reading and of the ECO runs.
        (specification 13.4).
      - make fast-equiv-rtl, the grade's synthesized netlist against
        release 1.1's RTL, with make fast-equiv against the grade's RTL.
-       Run 016: both prove equivalence (exit 0)
+       Run 016: both prove equivalence (exit 0). Run 017: on known
+       faults the job refuted the loader's write word with bit 0
+       dropped (exit 1, a difference at AV1 bank 0's wd_in[0], 101 s),
+       and ended inconclusive after its 1,800 s budget (exit 2, which
+       make fails) on a slice's select index turned and on bit 0 or
+       bit 231 of bank 0 dropped from the west slice

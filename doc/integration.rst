@@ -425,12 +425,17 @@ The sign-off reads a static drop of 2.30% (16.1 mV) on the worst rail at
 HEVC bank 2, within the 2.44% that keeps the chip's share of section 7.3,
 and 121.9 mW on the typical workload at 625 ps (release 1.1: 114.4 mW at
 680 ps). The grid over the HEVC banks is denser than release 1.1's and M6
-is thinned over the large macros (specification 13.4); the M9 feed points
-are release 1.1's.
+is thinned over the large macros (specification 13.4). The M9 feed points
+are written from the grade's own layout (make fast-power-sources) and equal
+release 1.1's, since the M9 straps are unchanged.
 
 make fast-views writes the grade's views from its ECO layout, one corner
 a session, as release 1.1's are written: LEF, Liberty at SS, FF and TT
 with the sign-off's derates on the models' delay arcs, netlist, SPEF of
-each corner and the SDC of each mode. They have not been read back into
-a timing run, as release 1.1's were (runs/010-views.rst), so they are
-written but not checked.
+each corner and the SDC of each mode. fast/port_timing.tcl reads them
+back against the flat layout, as release 1.1's were (runs/010-views.rst).
+In run 016 inputs and the outputs' hold agreed within 0.4 ps, and the
+outputs' setup of desc_* and res_* at SS read 9.4 and 3.8 ps worse
+through the models than the flat layout beyond the reconvergence credit,
+which is pessimistic for the SoC (runs/016-grade-bank-field.rst,
+section 6).

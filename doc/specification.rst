@@ -1110,7 +1110,9 @@ hand-off comes from the grade's ECO stage (fast/eco.tcl), which runs on the
 routed layout: it puts back a buffer between each port and its logic
 where repair joined them, routes the nets it touched again, repairs
 timing on extracted wires with a 10 ps margin, and gives a register that
-still ends a setup miss its LVT twin of the same footprint. Run 015 left
+still ends a setup miss its LVT twin of the same footprint, unless the swap
+gains no setup or leaves a hold miss (run 017 shows it acting on a copy
+timed 8 ps tighter). Run 015 left
 the grade with no layout that routes clean; run 016's layout on the bank
 field routes clean and is the one signed off
 (runs/016-grade-bank-field.rst).
