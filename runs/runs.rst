@@ -34,13 +34,17 @@ and fill; area is the standard-cell area in um2.
    014  d3e1fff  release, 1.1    +3.4    0.0     +8.9  --        0    80,864  12,297  014-release-1.1.rst
    015  b651b9f  detailed route  -58.0   -639.8  +3.1  0         69   80,455  --      015-grade-placement.rst
    016  528ced4  sign-off, 2.0   +2.8    0.0     +5.5  0         0    77,205  12,127  016-grade-bank-field.rst
+   017  ac9861d  release, 2.0    +2.8    0.0     +5.5  0         0    77,205  12,127  017-release-2.0.rst
    ===  =======  ==============  ======  ======  ====  ========  ===  ======  ======  ============================
 
 Run 015 is the 1.6 GHz grade (release 2.0) at 625 ps, timed by the flow's
 own extraction of its best routed layout, whose router left 69 faults;
 its trials are in its record. Run 016 is the grade on the bank field of
 specification 13.4, signed off from a clean clone of 528ced4 with
---record.
+--record. Run 017 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of ac9861d: SIGNOFF PASS with the release bars for releases 1.0,
+1.1 and 2.0, releases 1.0 and 1.1 bit for bit as in run 014; its slacks
+in the table are the grade's.
 
 Run 002 is the placement before setup repair, and run 003 the same
 placement after repair with its first global route; hold in 003 is with
