@@ -396,9 +396,9 @@ them.
 Release 2.0 is a drop-in for release 1.1 at 625 ps: the same ports, pins,
 pin order and outline, with clk at 625 ps (constraints/fast_func.sdc).
 Its layout of run 016 (runs/016-grade-bank-field.rst) meets 625 ps in the
-sign-off at +2.8 ps setup and +5.5 ps hold, with the sign-off run with
---record; the release run (--release) has not been made, so release 2.0
-has not been cut and the SoC stays on release 1.1 until it is.
+sign-off at +2.8 ps setup and +5.5 ps hold. Release 2.0 is commit
+ac9861d, signed off with the release bars in run 017
+(runs/017-release-2.0.rst) on the same layout and figures.
 
 12.1 Scan chains
 ----------------
