@@ -144,7 +144,7 @@ with a difference in its report.
 .. table:: The grade's equivalence job against release 1.1's RTL
 
    ===============================================  =========  ===============================
-   Copy of the grade's RTL                          Wall time  Outcome (eqcheck exit)
+   Copy of the grade's RTL                          Wall time  Outcome (exit status)
    ===============================================  =========  ===============================
    as built                                         25 s       equivalent (0)
    slice select index turned (run 016)              1,800 s    inconclusive, budget (2)
