@@ -32,6 +32,7 @@ PICTURE     := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
 include eco/count/count.mk
 include fast/fast.mk
+include lp/lp.mk
 
 .PHONY: all synth floorplan place global_route cts route eco gds views equiv power_sources images figure layout_figure routed_figure check signoff clean FORCE \
         test test-model test-vectors test-function test-flow test-floorplan test-early test-route test-equiv
@@ -229,20 +230,22 @@ CI_BENCH     := count-synth test-model test-vectors test-function count-test-mod
 CI_LAYOUT    := test-flow test-floorplan test-early test-route test-equiv test-count-eco test-count-floorplan \
                 test-count-route test-count-equiv
 CI_FAST      := test-fast-flow test-fast-floorplan test-fast-lanes test-fast-early test-fast-equiv
-CI_CHECKS    := $(CI_BENCH) $(CI_LAYOUT) $(CI_FAST)
+CI_LP        := test-lp-wrappers test-lp-flow test-lp-floorplan test-lp-early test-lp-equiv
+CI_CHECKS    := $(CI_BENCH) $(CI_LAYOUT) $(CI_FAST) $(CI_LP)
 
-# The bench group, the layout group of releases 1.0 and 1.1 and the grade's
-# group run side by side, each check after the one before it even when that
-# failed; the last line counts them all. A check that fails and has a row
-# ci:CHECK in tb/pending counts as open, not failed; one that passes while
-# listed fails, since its row must go. The patched sources that all
-# three use are made first; the grade's layout runs on its own six threads
-# (fast/settings.tcl) beside release 1.0's eight.
+# The bench group, the layout group of releases 1.0 and 1.1, the grade's
+# group and release 1.2's run side by side, each check after the one before
+# it even when that failed; the last line counts them all. A check that
+# fails and has a row ci:CHECK in tb/pending counts as open, not failed; one
+# that passes while listed fails, since its row must go. The patched
+# sources that all four use are made first; the grade's layout and release
+# 1.2's run on six threads each (fast/settings.tcl, lp/settings.tcl) beside
+# release 1.0's eight.
 test:
 	@rm -rf $(BUILD)/ci
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory count-sources
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench ci-layout ci-fast || true
+	@$(MAKE) --no-print-directory count-sources lp-sources
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target ci-bench ci-layout ci-fast ci-lp || true
 	@pass=$$(cat $(BUILD)/ci/*.result | grep -c '^pass '); \
 	open=$$(grep -h '^open ' $(BUILD)/ci/*.result | cut -d' ' -f2 | tr '\n' ' '); \
 	fail=$$(cat $(BUILD)/ci/*.result | grep -c '^fail '); \
@@ -255,9 +258,10 @@ test:
 	echo "ci: $$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-.PHONY: ci-bench ci-layout ci-fast
-ci-bench ci-layout ci-fast:
-	@for check in $(if $(filter ci-bench,$@),$(CI_BENCH),$(if $(filter ci-layout,$@),$(CI_LAYOUT),$(CI_FAST))); do \
+.PHONY: ci-bench ci-layout ci-fast ci-lp
+ci_group = $(if $(filter ci-bench,$1),$(CI_BENCH),$(if $(filter ci-layout,$1),$(CI_LAYOUT),$(if $(filter ci-fast,$1),$(CI_FAST),$(CI_LP))))
+ci-bench ci-layout ci-fast ci-lp:
+	@for check in $(call ci_group,$@); do \
 	    echo "=== $$check"; \
 	    start=$$(date +%s); \
 	    listed=$$(grep -s "^ci:$$check " tb/pending); \
@@ -324,29 +328,39 @@ SIGNOFF_FLAGS       ?=
 COUNT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 FAST_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
 
-# Release 1.0's layout is rebuilt, the 1.1 ECO applied to it, the grade laid
-# out from synthesis, and the three are signed off one after the other,
-# each followed by the own checks. Every step runs even when one before it
-# failed. The grade's layout and views are built inside the recipe, beside
-# the first two sign-offs, so that a grade whose route does not close stops
-# only its own sign-off. Each part prints its wall time.
+# Release 1.0's layout is rebuilt and the 1.1 ECO applied to it; the grade
+# and release 1.2 are laid out from synthesis, one after the other, beside
+# the first two sign-offs. The four are signed off one after the other,
+# each followed by the own checks, and every step runs even when one
+# before it failed, so a layout that does not close stops only its own
+# sign-off. Each part prints its wall time.
+LP_SIGNOFF_FLAGS    ?= $(SIGNOFF_FLAGS)
+
 signoff: gds views count-cases count-gds count-views
 	@status=0; start=$$(date +%s); \
 	part() { echo "signoff: $$1 ended after $$(( $$(date +%s) - start )) s"; }; \
-	mkdir -p $(FAST); \
-	$(MAKE) --no-print-directory fast-gds fast-views > $(FAST)/signoff_build.log 2>&1 & fast_build=$$!; \
+	mkdir -p $(FAST) $(LP); \
+	{ $(MAKE) --no-print-directory fast-gds fast-views > $(FAST)/signoff_build.log 2>&1; echo $$? > $(FAST)/signoff_build.status; \
+	  $(MAKE) --no-print-directory lp-gds lp-views > $(LP)/signoff_build.log 2>&1; echo $$? > $(LP)/signoff_build.status; } & builds=$$!; \
 	signoff run signoff/drawknife.toml -j 8 $(SIGNOFF_FLAGS) || status=1; part "drawknife"; \
 	$(MAKE) --no-print-directory check-own || status=1; part "check-own"; \
 	signoff run signoff/drawknife_count.toml -j 8 $(COUNT_SIGNOFF_FLAGS) || status=1; part "drawknife_count"; \
 	$(MAKE) --no-print-directory count-check-own || status=1; part "count-check-own"; \
-	if wait $$fast_build; then \
+	wait $$builds; \
+	if [ "$$(cat $(FAST)/signoff_build.status)" = 0 ]; then \
 	    cat $(FAST)/signoff_build.log; part "the grade's layout and views"; \
 	    signoff run signoff/drawknife_fast.toml -j 8 $(FAST_SIGNOFF_FLAGS) || status=1; part "drawknife_fast"; \
 	else tail -20 $(FAST)/signoff_build.log; \
 	    echo "signoff: the grade's layout or views could not be built; drawknife_fast not run"; status=1; fi; \
 	$(MAKE) --no-print-directory fast-check-own || status=1; part "fast-check-own"; \
+	if [ "$$(cat $(LP)/signoff_build.status)" = 0 ]; then \
+	    cat $(LP)/signoff_build.log; part "release 1.2's layout and views"; \
+	    signoff run signoff/drawknife_lp.toml -j 8 $(LP_SIGNOFF_FLAGS) || status=1; part "drawknife_lp"; \
+	else tail -20 $(LP)/signoff_build.log; \
+	    echo "signoff: release 1.2's layout or views could not be built; drawknife_lp not run"; status=1; fi; \
+	$(MAKE) --no-print-directory lp-check-own || status=1; part "lp-check-own"; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/global_route \
-	       $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/gds $(BUILD)/views $(BUILD)/equiv $(COUNT) $(FAST)
+	       $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/gds $(BUILD)/views $(BUILD)/equiv $(COUNT) $(FAST) $(LP)

@@ -1,0 +1,25 @@
+// ==========================================================================
+// ungated_28.sv
+// Ungated 64x28 wrapper with the gated harness's ports
+// ==========================================================================
+
+module wrapper_harness (
+  input  logic         clk,
+  input  logic         spare,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [27:0]  write_data,
+  output logic [27:0]  read_data
+);
+
+  sram_64x28 u_wrapper (
+    .clk         (clk),
+    .chip_enable (chip_enable),
+    .write_enable(write_enable),
+    .address     (address),
+    .write_data  (write_data),
+    .read_data   (read_data)
+  );
+
+endmodule
