@@ -199,6 +199,22 @@ $(LP)/views/drawknife_ff.lib: $(LP)/views/inputs.stamp
 	@grep -h -E 'lef_supplies:|derate_model.py:' $(@D)/views_ss.log $(@D)/views_ff.log $(@D)/views_tt.log
 	@ls -l $(@D)
 
+# The views read back against the flat layout, flat and through the
+# models at SS and FF, by release 1.1's read-back, since both are timed at
+# 680 ps with release 1.0's constraints.
+.PHONY: lp-views-readback
+lp-views-readback: $(LP)/views/drawknife_ff.lib
+	rm -rf $(LP)/views_readback
+	mkdir -p $(LP)/views_readback
+	for corner in ss ff; do \
+	    for source in flat model; do \
+	        FLOW_IN=$(LP)/views FLOW_OUT=$(LP)/views_readback VIEW_CORNER=$$corner PORT_TIMING=$$source \
+	            $(LAYOUT) eco/count/port_timing.tcl > $(LP)/views_readback/$${source}_$$corner.log 2>&1 \
+	            || { tail -20 $(LP)/views_readback/$${source}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	python3 eco/count/port_compare.py $(LP)/views_readback
+
 lp-power-sources: $(LP)/eco/drawknife.def flow/power_sources.tcl
 	FLOW_HOOKS=$(LP_HOOKS) FLOW_IN=$(LP)/eco FLOW_OUT=lp/power_sources.toml \
 	    $(LAYOUT) flow/power_sources.tcl > $(LP)/eco/power_sources.log 2>&1 || { tail -20 $(LP)/eco/power_sources.log; exit 1; }
@@ -218,6 +234,27 @@ lp-layout-figure: flow/units.tcl flow/unit_table.tcl flow/unit_image.py
 	    -rd out_file=doc/figures/layout_lp.png > $(LP)/route/layout_figure.log 2>&1 \
 	    || { tail -20 $(LP)/route/layout_figure.log; exit 1; }
 	@grep 'unit_image.py:' $(LP)/route/layout_figure.log
+
+# --------------------------------------------------------------------------
+# Memory gate timing from the sign-off
+# --------------------------------------------------------------------------
+
+# After a whole sign-off of release 1.2: the setup slack of each gate's
+# enable at SS and the worst hold at each macro's inputs at FF, as the
+# sign-off timed them, and the slew at each macro clock pin on the
+# sign-off's layout and parasitics at all three corners.
+LP_SIGNOFF_DIR ?= $(BUILD)/signoff/drawknife_lp
+
+.PHONY: lp-gate-report
+lp-gate-report:
+	@mkdir -p $(LP)/gate_report
+	python3 lp/gate_report.py $(LP_SIGNOFF_DIR) > $(LP)/gate_report/gate_timing.rpt
+	for corner in SS FF TT; do \
+	    SLEW_CORNER=$$corner SLEW_SIGNOFF=$(LP_SIGNOFF_DIR) SLEW_OUT=$(LP)/gate_report/clock_pin_slew_$$corner.rpt \
+	        openroad -exit -no_splash lp/clock_pin_slew.tcl > $(LP)/gate_report/clock_pin_slew_$$corner.log 2>&1 \
+	        || { tail -20 $(LP)/gate_report/clock_pin_slew_$$corner.log; exit 1; }; \
+	done
+	@cat $(LP)/gate_report/gate_timing.rpt $(LP)/gate_report/clock_pin_slew_*.rpt
 
 include lp/checks.mk
 include lp/proofs.mk

@@ -275,3 +275,19 @@ build   = "make lp-sources"
 command = "make lp-check-reset"
 says    = "samples of control outputs unknown"
 needs   = ["build/lp/eco/drawknife.odb", "build/lp/synth/drawknife.v"]
+
+# The known faults of the memory clock gates, planted in release 1.2's
+# patched sources. An overlay gate without ev_live must fire the wrappers'
+# assertion in the bench; a wrapper gate that drops writes must fail the
+# random simulation of the wrappers.
+
+[[fault]]
+name    = "lp_overlay_gate"
+build   = "make --no-print-directory lp-sources && patch -s -p1 -d build/lp/src < tests/cases/faults/lp_overlay_gate.patch"
+fails   = "bench:run/test=reuse"
+
+[[fault]]
+name    = "lp_gate_drops_writes"
+build   = "make --no-print-directory lp-sources && patch -s -p1 -d build/lp/src < tests/cases/faults/lp_gate_drops_writes.patch"
+command = "make lp-wrapper-sim"
+says    = "read data differs"
