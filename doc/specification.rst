@@ -245,7 +245,8 @@ bits.
 
 The modes are func and shift. In shift the tester drives clk and pclk
 from one 100 MHz source, both rising on the same edge and in phase, holds
-scan_en high, which opens every clock gate, and holds rst_n and presetn
+scan_en high, which opens every clock gate but release 1.2's 16 memory
+gates (section 14.2), and holds rst_n and presetn
 high. The two clocks are then one synchronous pair, and every path between
 them is timed with the real latencies of both trees. The one chain that
 passes from pclk flops to clk flops does so through a lockup latch that is
@@ -1116,3 +1117,158 @@ timed 8 ps tighter). Run 015 left
 the grade with no layout that routes clean; run 016's layout on the bank
 field routes clean and is the one signed off
 (runs/016-grade-bank-field.rst).
+
+14 Release 1.2: memory clock gates
+==================================
+
+Release 1.2 is release 1.1's function with the clock of each of the 16
+memories gated. Release 1.1 draws 114.4 mW on the sustained workload at
+the typical corner (run 014), and about 63 mW of it is the clock-pin
+energy of the memory views, 1.345 pJ on each edge whether or not the
+macro is enabled. A memory is enabled in 7 to 19% of cycles on the same
+workload (section 14.6), so a gate that passes only the edges on which
+the macro can act recovers most of that power. Release 1.2 is a drop-in
+for release 1.1: the same ports, pin shapes, pin order and outline, the
+same cycle behaviour at every port and the same results, so the one
+testbench checks it.
+
+14.1 Targets
+------------
+
+Release 1.2 is closed to release 1.1's targets at 680 ps, with the static
+drop of each rail at or under release 1.1's 2.44% and a power goal. The
+differences from release 1.1 are listed below.
+
+.. table:: Release 1.2 against release 1.1
+
+   =================================  ============================  ======================================
+   Item                               Release 1.1                   Release 1.2
+   =================================  ============================  ======================================
+   configuration                      drawknife_count, ECO on 1.0   drawknife_lp, layout from synthesis
+   clk period, uncertainty, derates   680 ps, drawknife.limits      the same
+   static IR drop, worst rail         <= 3%                         <= 2.44%
+   power, workload, typical corner    recorded                      <= 70 mW, memories' stated power in
+   memory clocks                      free-running clk              one gate per macro, in its wrapper
+   RTL                                rtl/ and the count patch      the grade's RTL and lp/rtl.patch
+   floorplan and grid                 release 1.0's                 the grade's bank field (13.4, 13.7)
+   pins, pin order, outline           release 1.0's                 release 1.1's, held by the frozen check
+   ID register                        0x444B0402                    0x444B0402
+   =================================  ============================  ======================================
+
+14.2 Memory clock gate
+----------------------
+
+Each memory wrapper (sram_64x256, sram_64x28) holds a clock gate beside
+its macro and gains one input, clock_enable, which its parent drives. The
+macro's ce_in keeps the exact chip_enable of release 1.1, so the macro acts
+on exactly the edges it acted on before, and the gate passes a superset of
+them. clock_enable must be high in every cycle in which chip_enable is,
+and the wrapper asserts it (gate_covers_enable). The enables are listed
+below.
+
+.. table:: Memory enables
+
+   ==============  =====================================  =========================
+   Memory          chip_enable (ce_in)                    clock_enable (gate)
+   ==============  =====================================  =========================
+   base bank       load write or any lane's request       chip_enable
+   lane overlay    overlay_read or ev_write               i_av1_hit or ev_live
+   ==============  =====================================  =========================
+
+A base bank's chip_enable is formed from the requests before arbitration
+and the load write, so it is early enough to open the gate itself. An
+overlay's chip_enable waits on the window compares that also select its
+address, which is too late for a gate, so the gate opens on any AV1 hit in
+I or any live eviction. overlay_read implies i_av1_hit and ev_write
+implies ev_live, so the gate covers chip_enable. The overlay gate opens in
+about 2.5 times as many cycles as the macro is enabled.
+
+The gate's test enable is tied low. The macros are on no scan chain, and
+a gate that follows clock_enable in shift too gives each macro only the
+edges on which its exact enable can act, so the rule of section 7 that
+scan_en opens every clock gate holds for every gate but these 16.
+
+The gate drives the macro's 25 fF clock pin. Its size comes from the SS
+and TT views (lp/gate_size.tcl, make lp-gate-size) with a 40 ps edge at its
+clock pin. The macro allows a 227 ps transition at its clock pin, and the
+clock slew at TT is held to 60 ps. ICGx5 (RVT) is the smallest gate that
+passes both with room for the wire. The figures are listed below.
+
+.. table:: Gate sizes at the macro clock pin, no wire
+
+   ==========  ===============  ==============  ===============  ==============
+   Gate        Delay, SS (ps)   Slew, SS (ps)   Setup, SS (ps)   Slew, TT (ps)
+   ==========  ===============  ==============  ===============  ==============
+   ICGx1       183.6            267.5           62.3             164.8
+   ICGx2       108.2            135.9           65.3             84.3
+   ICGx3       85.9             92.8            66.1             57.8
+   ICGx4       76.0             71.3            67.2             44.6
+   ICGx5       71.8             59.7            67.7             37.6
+   ICGx8DC     48.1             37.2            117.3            23.5
+   ==========  ===============  ==============  ===============  ==============
+
+The RTL instantiates the common clock_gate wrapper (ICGx1), and the layout
+sizes the 16 memory gates to ICGx5 before the clock tree is built.
+
+14.3 Clock tree
+---------------
+
+Release 1.2 has its own tree step (lp/cts.tcl) beside release 1.0's. Each
+memory gate is sized, taken off the clock net, and the register tree is
+built without it. Each gate is then placed at its macro's clock pin and
+fed from the tree net nearest the pin whose arrival at SS leaves the
+gate's delay (72 ps) before the macro's target. The target is the
+registers' mean arrival less 15 ps, as in release 1.0, so the bank-read
+and overlay paths keep the clock that they were closed with, and the
+macro inputs keep their hold margin at FF. A second round moves each feed
+by the error that the first left, where that gains. The step writes each
+gate's clock arrival and its macro pin's arrival to macro_clocks.rpt.
+
+14.4 Layout
+-----------
+
+Release 1.2 is laid out from synthesis on the grade's bank field (section
+13.4), with the grade's floorplan, regions, thinned grid, pins and
+placement density, and the grade's route and ECO stages. Only the
+crossbar slices are held by region, as in the grade. The 55 ps that 680
+ps gives over 625 ps are spent on power, not speed. Synthesis is release
+1.0's script at its own effort, which maps for 680 ps, and the layout runs
+at normal effort, so repair stops at its margin. The settings are in
+lp/settings.tcl over the grade's, and the make targets in lp/lp.mk. The
+register set, stage boundaries and latency are release 1.1's.
+
+14.5 Proof of sameness
+----------------------
+
+The equivalence tool compares the macros as black boxes at their pins, so
+a gated clock pin differs from release 1.1's from the first cycle after
+reset, when no memory is enabled. The proof is therefore in three parts,
+and each is a make target.
+
+.. table:: Proofs of release 1.2
+
+   ========================  ==========================================================
+   Target                    Claim
+   ========================  ==========================================================
+   lp-equiv-rtl              release 1.2's synthesized netlist equals release 1.1's RTL
+                             with lp/rtl.patch applied, macros boxed
+   lp-equiv                  the routed netlist equals the synthesized one, and the
+                             synthesized one equals release 1.2's RTL
+   lp-wrapper-proof          each gated wrapper equals the ungated one, with the memory
+                             model inside both and the gate taken as an enable, when
+                             clock_enable covers chip_enable
+   lp-enable-proof           chip_enable implies clock_enable at all 16 memories, in
+                             every register state
+   lp-wrapper-sim            gated against ungated wrappers, random enables, writes and
+                             reads over every address, three seeds
+   ========================  ==========================================================
+
+The wrapper proof states the cover in its harness: the gated wrapper's
+clock_enable is chip_enable or a free input. The enable proof cuts every
+register, memory and macro output to a free value, so it holds in every
+state, not only the reachable ones. The wrapper assertion checks the same
+claim in every simulation of the whole block. Two known faults show the
+checks failing (tests/cases/faults): an overlay gate without ev_live fails
+the enable proof and fires the assertion in 10 of the bench's 12 tests,
+and a 64x256 wrapper whose gate drops writes fails the wrapper proof and
+the wrapper simulation.

@@ -21,12 +21,17 @@ read_db $signoff/layout/final.odb
 read_spef $signoff/parasitics/$corner.spef
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-report_worst_slack -max
+report_checks -path_delay max -format end > /dev/null
 
 set file [open $out_file w]
 puts $file [format "%-44s %10s %10s" "macro clock pin ($corner)" "slew ps" "arrival ps"]
-foreach pin [lsort [get_full_name [get_pins -hierarchical */u_macro/clk]]] {
-    puts $file [format "%-44s %10.1f %10.1f" $pin \
-        [get_property [get_pins $pin] slew_max_rise] [get_property [get_pins $pin] arrival_max_rise]]
+set macros [get_cells *u_macro]
+if {[llength $macros] != 16} {
+    error "clock_pin_slew: [llength $macros] macros found, not 16"
+}
+foreach macro $macros {
+    set pin [get_pins -of_objects $macro -filter "name == clk"]
+    puts $file [format "%-44s %10.1f %10.1f" [get_full_name $macro] \
+        [get_property $pin slew_max_rise] [get_property $pin arrival_max_rise]]
 }
 close $file

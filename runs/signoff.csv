@@ -59,3 +59,23 @@ drawknife_fast,setup_slack_ns,0.002849
 drawknife_fast,synth_cells,63636
 drawknife_fast,timed_endpoints,68570
 drawknife_fast,wire_length_um,1.0345e+06
+drawknife_lp,bench_burst_rate,1
+drawknife_lp,bench_result_latency,9
+drawknife_lp,bench_rotation_rate,1
+drawknife_lp,bench_throughput,3.9838
+drawknife_lp,bench_throughput_own_split,3.9859
+drawknife_lp,bench_workload_end_ns,1676.4
+drawknife_lp,bench_workload_start_ns,452.5
+drawknife_lp,cell_area_um2,12209.4
+drawknife_lp,core_area_um2,44963.1
+drawknife_lp,die_area_um2,46825.3
+drawknife_lp,excepted_endpoints,98
+drawknife_lp,exceptions,10
+drawknife_lp,hold_slack_ns,0.006222
+drawknife_lp,max_delays_ns,0.68
+drawknife_lp,period_ns,0.68
+drawknife_lp,power_mw,60.7887
+drawknife_lp,setup_slack_ns,0.014588
+drawknife_lp,synth_cells,64179
+drawknife_lp,timed_endpoints,68670
+drawknife_lp,wire_length_um,1.05104e+06
