@@ -25,7 +25,11 @@ reading of the specification's section on the grade against the
 requirements alone added fourteen (R5-1 to R5-14). A reading of the grade's
 bank field for its fourth layout attempt, against the requirements, the
 plan, run 015's record, the crossbar, lane, loader and top RTL, the grid
-scripts and the macro and technology LEFs, added six (BF-1 to BF-6). Every
+scripts and the macro and technology LEFs, added six (BF-1 to BF-6). A
+reading of release 1.2's plan (memory clock gates) against the plan's
+earlier sections, release 1.2's limits, the memory wrappers, clock gate,
+arbiter, lane and top RTL, the memory and clock-gate views, the grade's
+flow and its equivalence job added five (LP-1 to LP-5). Every
 finding is listed below with its failing case, its severity, the fix now in
 the specification, and the testbench run or layout run that covers it, or,
 where that result is not known yet, what will decide it. Testbench runs are
@@ -676,3 +680,85 @@ The table below lists the findings of every reading and of the ECO runs.
        and ended inconclusive after its 1,800 s budget (exit 2, which
        make fails) on a slice's select index turned and on bit 0 or
        bit 231 of bank 0 dropped from the west slice
+   * - LP-1
+     - The macro clock pin is 25 fF. An ICGx1 in the wrapper drives it
+       with about 196 ps of delay and 385 ps of slew at SS, and the
+       smallest gate that meets the 60 ps clock slew at TT, ICGx5, takes
+       47 to 74 ps with 44 to 66 ps of enable setup at SS. With the macro
+       pin at release 1.1's arrival, the enable must settle 36 to 86 ps
+       earlier than ce_in did. The overlay's chip_enable waits on the
+       window compares (+24.6 ps in release 1.1), so it would read about
+       -10 to -60 ps. Moving the delay onto the macro clock instead
+       breaks the bank read (+3.4 ps) and moves every macro input's hold
+       by about 38 ps at FF, where the worst was +0.8 ps.
+     - serious
+     - ce_in keeps the exact chip_enable, and the gate opens on an early
+       superset: the base bank's own enable (formed before arbitration),
+       an overlay's i_av1_hit or ev_live. The gate is ICGx5, sized from
+       the SS and TT views, and release 1.2's tree step hangs it from the
+       register tree earlier by its delay, so the macro pin keeps its
+       target (specification 14.2, 14.3).
+     - the sign-off's slack of the gate enables at SS and of the macro
+       inputs' hold at FF (make lp-gate-report), the clock-pin slew, and
+       the power figure against the 70 mW goal. Run 018: the gate
+       enables read +106.9 to +241.3 ps of setup at SS, the macro inputs
+       +9.1 ps of hold at FF at worst (release 1.0: +0.8 ps), the macro
+       clock pins 40.4 to 42.1 ps of slew at TT, and the block 60.79 mW
+   * - LP-2
+     - The equivalence job boxes the macros in the flat netlist and
+       compares their pins. In the first cycle after reset no memory is
+       enabled, so release 1.1's boxes see a clock edge and release
+       1.2's do not, and all 16 boxes differ. Boxing the wrappers instead
+       is not possible on the flat netlist, and where it is, it takes the
+       only changed logic out of the proof.
+     - serious
+     - Three proofs: release 1.2's netlist against release 1.1's RTL with
+       the wrapper change applied, macros boxed; each gated wrapper
+       against the ungated one with the memory model inside both, the
+       gate taken as an enable and its cover of chip_enable stated in the
+       harness; and that cover at all 16 memories in every register state,
+       kept as the wrapper assertion gate_covers_enable (specification
+       14.5).
+     - make lp-equiv-rtl, lp-equiv, lp-wrapper-proof, lp-enable-proof and
+       lp-wrapper-sim, and the known faults lp_overlay_gate and
+       lp_gate_drops_writes. Run 018: the first proof, the wrapper proofs
+       (both widths, both ways round) and the enable proof (16 of 16)
+       pass, and the wrapper simulation passes on three seeds. The overlay
+       gate without ev_live fails the enable proof at the four overlays
+       and fires the assertion in 10 of the bench's 12 tests; the wrapper
+       gate that drops writes fails both 64x256 wrapper proofs and the
+       wrapper simulation (8,129 mismatches). The sign-off plants both
+       faults and sees each caught. The sign-off's own
+       equivalence and RTL checks pass on release 1.2 as well
+   * - LP-3
+     - flow/cts.tcl hangs each macro clock pin from a buffer branch of the
+       pin's old net, which behind an in-wrapper gate is the gate's
+       output, so the gate would be bypassed or left on a tree of its
+       own.
+     - minor
+     - Release 1.2 has its own tree step (lp/cts.tcl), which takes the
+       gates off the clock net before the tree is built and hangs them
+       after. flow/ is unchanged, so releases 1.0, 1.1 and 2.0 stay bit
+       for bit.
+     - the routed DEF and database SHA-256 of releases 1.0, 1.1 and 2.0
+       against run 017's in the release run. Release 1.2 is
+       built beside the three in the release run
+   * - LP-4
+     - The plan's first draft said that 70 mW held up to 1.7 times the
+       estimated gated clock-pin power. By its own figures it holds up to
+       about 2.2 times ((70 - 51.1) / 8.5).
+     - minor
+     - The plan gives 2.2 times.
+     - the sign-off's power figure and its parts. Run 018: 60.79 mW, of
+       which 32.49 mW is charged to the memories (20.4 mW stated)
+   * - LP-5
+     - The specification's rule that scan_en opens every clock gate does
+       not hold for the 16 memory gates, whose test enable is tied low.
+     - minor
+     - Specification 7 and 14.2 name the 16 memory gates as the
+       exception, with the reason.
+     - the scan shift simulation through every chain (make
+       lp-check-scan) and the sign-off's structure and clocks checks on
+       release 1.2. Run 018: all 12
+       chains shift (chain 0 true, 1 to 11 inverting), and the structure
+       and clocks checks pass

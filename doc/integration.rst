@@ -439,3 +439,66 @@ outputs' setup of desc_* and res_* at SS read 9.4 and 3.8 ps worse
 through the models than the flat layout beyond the reconvergence credit,
 which is pessimistic for the SoC (runs/016-grade-bank-field.rst,
 section 6).
+
+13 Release 1.2, memory clock gates
+==================================
+
+Release 1.2 is a drop-in for release 1.1 at 680 ps: the same ports, pins,
+pin order and outline, timed with release 1.0's constraints
+(constraints/func.sdc). Each of the 16 memories has a clock gate in its
+wrapper, opened by an early superset of the memory's enable; nothing of
+this is seen at the ports. Its layout of run 018 (runs/018-release-1.2-layout.rst) meets
+680 ps in the sign-off at +14.6 ps setup and +6.2 ps hold, and draws 60.79
+mW on the workload at the typical corner.
+
+13.1 Memory clock gates
+-----------------------
+
+Each gate is an ICGx5 at its macro's clock pin, fed from the register
+tree so that the macro pin keeps release 1.0's arrival, 15 ps ahead of
+the registers' mean (specification 14.3). The gate's test enable is tied
+low, so in shift each macro gets only the edges on which its own enable
+acts. The memories are on no scan chain, and test patterns must not count
+on a macro clock edge in shift. In run 018 the gates' enables meet setup at SS by
++106.9 ps or more, the macro inputs meet hold at FF by +9.1 ps or more, and
+the macro clock pins see 40.4 to 42.1 ps of slew at TT.
+
+13.2 Scan chains
+----------------
+
+Release 1.2's chains are stitched anew on its own placement, as the
+grade's are, so test patterns must be generated from release 1.2's
+netlist. The chains are listed below (make lp-check-scan on run 018's
+routed netlist).
+
+.. table:: Scan chains, release 1.2 (run 018)
+
+   ======  =====  =============  =========
+   Chains  Flops  Clocks         Polarity
+   ======  =====  =============  =========
+   0       1248   pclk then clk  true
+   1 - 11  1247   clk            inverting
+   ======  =====  =============  =========
+
+13.3 Power, IR-drop share and views
+-----------------------------------
+
+The sign-off reads 60.79 mW on the workload at the typical corner at 680
+ps, against 114.4 mW for release 1.1 (run 014), and a static drop of
+0.90% (6.33 mV) on the worst rail, within the 2.44% that keeps the chip's
+share of section 7.3. The drop is lower than release 1.1's because the
+memories' clock pins draw current only in the cycles in which their gates
+open. The memory figures rest on the typical-only views (section 9): their
+clock pins charge energy on every edge that reaches them and their stated
+power is fixed, so the gain on compiled memories, which gate their own
+clocks, is smaller. The M9 feed points are written from release 1.2's
+own layout (make lp-power-sources) and equal release 1.1's.
+
+make lp-views writes release 1.2's views from its ECO layout, one corner a
+session, by release 1.1's script, since both are timed with release 1.0's
+constraints: LEF, Liberty at SS, FF and TT with the sign-off's derates on
+the models' delay arcs, netlist, SPEF of each corner and the SDC of each
+mode. make lp-views-readback reads them back against the flat layout as
+release 1.1's were read (runs/010-views.rst). In run 018 inputs agree within 0.2 ps and the
+outputs read worse through the models by the flat path's reconvergence
+credit, within 0.4 ps.

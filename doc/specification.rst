@@ -1272,3 +1272,32 @@ checks failing (tests/cases/faults): an overlay gate without ev_live fails
 the enable proof and fires the assertion in 10 of the bench's 12 tests,
 and a 64x256 wrapper whose gate drops writes fails the wrapper proof and
 the wrapper simulation.
+
+14.6 Estimate and measured figures
+----------------------------------
+
+The plan counted the memory enables per descriptor on the model's traffic
+(20,000 candidates of the workload mix) and estimated that about 2.1 of
+the 16 macros are clocked in a cycle with exact enables, and that the
+block would draw about 60 mW, or about 63 mW with the overlays' earlier
+gate enable. The bench's workload window gives the shares below (make
+lp-activity, run 018).
+
+.. table:: Memory shares, estimate against workload
+
+   ================  ============  ===================  ====================
+   Memories          Estimate      Enabled, measured    Gate open, measured
+   ================  ============  ===================  ====================
+   AV1 base banks    about 11%     9.8% (6.7 - 14.2)    as enabled
+   HEVC base banks   about 20%     16.4% (13.8 - 18.9)  as enabled
+   lane overlays     12%, 33%      10.3% (8.8 - 13.2)   25.7% (20.3 - 32.0)
+   ================  ============  ===================  ====================
+
+About 2.5 macros are clocked in a cycle. The sign-off measures 60.79 mW on
+the workload at the typical corner (run 018), against release 1.1's 114.43
+mW; the memories' views fall from 65.6 to 12.1 mW, and the rest of the
+block draws 28.3 mW against 28.4 mW. The figures rest on the typical-only
+fakeram views, which charge their clock pin on every edge that reaches it
+and state a fixed power, so they are estimates. A compiled memory gates
+its own clock on its enable, and on one the saving would be the clock pin,
+the gated branch and the memory's idle clock power, and smaller.
