@@ -227,12 +227,32 @@ enable in the logic could stop: the 1,447 registers with a load enable
 the 13,518 other registers, most of them behind the RTL's clock gates,
 draw 6.66 mW. A trial synthesis with the enables turned into clock gates
 (runs/018-trials/clock_gating_synth.tcl) gave 207 gates for 1,126 of those
-bits and 63,065 cells, missing 680 ps by 3 ps by its estimate. The other
-clock gates draw 1.28 uW each in run 018, so the 207 would cost about
-0.3 mW against up to about 2 mW of register clock power saved. It was not
-taken into release 1.2, whose sign-off and release run were already on
-their way with the goal met at 60.79 mW; it stands as the next recovery,
-to be judged by the power check on a layout of its own.
+bits and 63,065 cells, missing 680 ps by 3 ps by its estimate. The trial
+was laid out by release 1.2's flow in a build folder of its own (``make
+lp-eco SYNTH_SCRIPT=runs/018-trials/clock_gating_synth.tcl`` in a work
+tree of commit 6443b17) and routed with no fault in 76,522 cells, and the
+sign-off's power and slack checks (``--only power`` and ``--only
+power,slack``) read it as below.
+
+.. table:: Enable gating trial against release 1.2, mW (run 018)
+
+   ==============  ===========  =====  ========
+   Part            Release 1.2  Trial  Change
+   ==============  ===========  =====  ========
+   clock           10.63        9.96   -0.67
+   sequential      9.37         7.98   -1.39
+   combinational   8.29         8.20   -0.09
+   macros          32.49        32.49  0
+   total           60.79        58.63  -2.16
+   ==============  ===========  =====  ========
+
+The trial met setup by +19.2 ps and hold by +5.4 ps in the sign-off's
+slack check. No other check of the sign-off, no proof and no own check was
+run on it. It was not taken into release 1.2, whose release run had
+started on commit c0687d5 with the goal met at 60.79 mW; it stands as the
+next recovery, worth 2.16 mW (3.6%) on this workload, and needs the whole
+sign-off and the equivalence jobs with the inferred gates before it can be
+released.
 
 6 Views
 =======
