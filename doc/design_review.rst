@@ -741,8 +741,8 @@ The table below lists the findings of every reading and of the ECO runs.
        after. flow/ is unchanged, so releases 1.0, 1.1 and 2.0 stay bit
        for bit.
      - the routed DEF and database SHA-256 of releases 1.0, 1.1 and 2.0
-       against run 017's in the release run. Release 1.2 is
-       built beside the three in the release run
+       against run 017's in the release run. Run 019: all
+       three equal run 017's, with release 1.2 built beside them
    * - LP-4
      - The plan's first draft said that 70 mW held up to 1.7 times the
        estimated gated clock-pin power. By its own figures it holds up to

@@ -36,6 +36,7 @@ and fill; area is the standard-cell area in um2.
    016  528ced4  sign-off, 2.0   +2.8    0.0     +5.5  0         0    77,205  12,127  016-grade-bank-field.rst
    017  ac9861d  release, 2.0    +2.8    0.0     +5.5  0         0    77,205  12,127  017-release-2.0.rst
    018  c0687d5  sign-off, 1.2   +14.6   0.0     +6.2  0         0    78,246  12,209  018-release-1.2-layout.rst
+   019  c0687d5  release, 1.2    +14.6   0.0     +6.2  0         0    78,246  12,209  019-release-1.2.rst
    ===  =======  ==============  ======  ======  ====  ========  ===  ======  ======  ============================
 
 Run 015 is the 1.6 GHz grade (release 2.0) at 625 ps, timed by the flow's
@@ -85,4 +86,6 @@ own checks passing on both layouts. Its slacks in the table are release
 1.1's.
 
 Run 018 is release 1.2 (memory clock gates) at 680 ps on the grade's bank
-field, signed off once with --record. Its slacks are the sign-off's.
+field, signed off once with --record. Its slacks are the sign-off's. Run 019 is ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of c0687d5: SIGNOFF PASS with
+the release bars for all four releases, release 1.2's slacks in the table.
