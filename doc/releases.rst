@@ -352,7 +352,10 @@ figures of release 1.1, equal to run 014's, and run 012's others, and run
 016's figures of release 2.0, equal to run 017's, and run 018's figures
 of release 1.2, equal to run 019's.
 
-Continuous integration took 798 s (13.3 minutes) on a clean clone of
+Continuous integration took 1,078 s (18.0 minutes) on a clean clone of
+c0687d5 (run 019), with release 1.2's group of five checks beside the
+others: 25 passed, none failed, and the grade's lanes check open. Before
+release 1.2's group it took 798 s (13.3 minutes) on a clean clone of
 ac9861d (run 017). The bench group passed 7 checks, the layout group 9 and
 the grade's group 4, with its lanes check open as tb/pending lists it.
 

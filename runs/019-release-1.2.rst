@@ -119,7 +119,26 @@ had the machine to themselves.
 5 Continuous integration
 ========================
 
-@CI@
+.ci/run in a fresh clone of c0687d5 (build folder empty, nothing else
+running) passed in 1,078 s (18.0 minutes), against the 30-minute aim: 25
+checks passed, none failed, and test-fast-lanes open as tb/pending lists
+it. The four groups ran side by side; their checks are listed below.
+
+.. table:: CI groups on c0687d5 (run 019)
+
+   ===============  ======  ====  =======================================
+   Group            Checks  Open  Longest checks (s)
+   ===============  ======  ====  =======================================
+   bench            7       0     test-count-function 296, test-function
+                                  267
+   release 1.0/1.1  9       0     test-route 577, test-count-eco 191
+   grade (2.0)      4       1     test-fast-flow 622, test-fast-early 153
+   release 1.2      5       0     test-lp-flow 516, test-lp-early 149,
+                                  test-lp-wrappers 113
+   ===============  ======  ====  =======================================
+
+An earlier start of the same clone was stopped by hand after a few
+minutes and its processes ended before this one began.
 
 6 What was not done or not checked
 ==================================
