@@ -12,4 +12,4 @@ proc synthesize {args} {
     set_clock_gating -cells ICGx1_ASAP7_75t_R
     synthesize_plain {*}$args
 }
-source [file join [file dirname [file normalize [info script]]] .. .. tools synth.tcl]
+source [file join [file dirname [file dirname [file normalize [info script]]]] synth.tcl]
