@@ -226,11 +226,11 @@ enable in the logic could stop: the 1,447 registers with a load enable
 (held by a multiplexer) are clocked on every edge and draw 2.71 mW, where
 the 13,518 other registers, most of them behind the RTL's clock gates,
 draw 6.66 mW. A trial synthesis with the enables turned into clock gates
-(runs/018-trials/clock_gating_synth.tcl) gave 207 gates for 1,126 of those
+(tools/trials/clock_gating_synth.tcl) gave 207 gates for 1,126 of those
 bits and 63,065 cells, missing 680 ps by 3 ps by its estimate. The trial
 was laid out by release 1.2's flow in a build folder of its own (``make
-lp-eco SYNTH_SCRIPT=runs/018-trials/clock_gating_synth.tcl`` in a work
-tree of commit 6443b17) and routed with no fault in 76,522 cells, and the
+lp-eco SYNTH_SCRIPT=...`` with this script, in a work tree of commit
+6443b17, where it stood in runs/018-trials/) and routed with no fault in 76,522 cells, and the
 sign-off's power and slack checks (``--only power`` and ``--only
 power,slack``) read it as below.
 
