@@ -4,6 +4,7 @@
 # ==========================================================================
 
 include tools/tools.mk
+include tools/four_state.mk
 -include checks/checks.mk
 
 SHELL       := /bin/bash
@@ -226,7 +227,8 @@ check:
 
 SIGNOFF      := signoff run signoff/drawknife.toml -j 8
 CI_FUNCTION  := lock,design,bench,coverage,mutants
-CI_BENCH     := count-synth test-model test-vectors test-function count-test-model count-test-vectors test-count-function
+CI_BENCH     := count-synth test-model test-vectors test-function count-test-model count-test-vectors test-count-function \
+                test-four-state
 CI_LAYOUT    := test-flow test-floorplan test-early test-route test-equiv test-count-eco test-count-floorplan \
                 test-count-route test-count-equiv
 CI_FAST      := test-fast-flow test-fast-floorplan test-fast-lanes test-fast-early test-fast-equiv
@@ -274,6 +276,36 @@ ci-bench ci-layout ci-fast ci-lp:
 	    else echo "fail $$check" >> $(BUILD)/ci/$@.result; fi; \
 	    echo "=== $$check: $$(( $$(date +%s) - start )) s"; \
 	done
+
+# The bench's latency and random tests (seed 1) in four states on each
+# release's RTL. Poppy fails a run on any failed assertion, which the
+# sign-off's two-state bench can't show for an assertion that meets X; a run
+# passes only with exit 0 and BENCH PASS.
+FOUR_STATE         := $(BUILD)/four_state
+FOUR_STATE_TESTS   := latency random
+FOUR_STATE_MODELS  := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv
+four_state_files    = $(if $(filter 1.0,$1),$(RTL) $(FOUR_STATE_MODELS) tb/drawknife_tb.sv,$(if $(filter 1.1,$1),$(COUNT_RTL),$(if \
+                      $(filter 2.0,$1),$(FAST_RTL),$(LP_RTL))) $(FOUR_STATE_MODELS) $(COUNT_SRC)/tb/drawknife_tb.sv)
+
+.PHONY: test-four-state
+test-four-state: $(COUNT_SRC)/patched $(FAST_SRC)/patched $(LP_SRC)/patched $(COUNT)/cases/written
+	@rm -rf $(FOUR_STATE)
+	@$(foreach release,1.0 1.1 2.0 1.2,mkdir -p $(FOUR_STATE)/$(release) && \
+	    printf '%s\n' $(call four_state_files,$(release)) > $(FOUR_STATE)/$(release)/files.f;)
+	@failed=0; \
+	for release in 1.0 1.1 2.0 1.2; do \
+	    period=; [ $$release = 2.0 ] && period=+period_ns=0.625; \
+	    for test in $(FOUR_STATE_TESTS); do \
+	        run=$(FOUR_STATE)/$$release; \
+	        $(call four_state_simulate,$$run/files.f,$$run/$$test.log,+test=$$test $$period,$$run/cache); status=$$?; \
+	        fired=$$(grep -c 'assertion failed' $$run/$$test.log); \
+	        bench=$$(grep -h -m1 -o -E '^BENCH (PASS|FAIL)' $$run/$$test.log); \
+	        echo "$$release $$test: exit $$status, $$fired failed assertions, $${bench:-no BENCH line}"; \
+	        grep -h -m1 -A1 'assertion failed' $$run/$$test.log | sed 's/^/  /'; \
+	        [ $$status -eq 0 ] && [ "$$bench" = "BENCH PASS" ] || failed=1; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ] && echo "test-four-state: pass" || { echo "test-four-state: FAIL"; exit 1; }
 
 test-model:
 	python3 model/test_model.py

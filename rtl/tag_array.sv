@@ -96,9 +96,11 @@ module tag_array (
 
   // Checks
   // The FIFO head is unknown in four-state simulation until it is first
-  // written, so the one-match check waits for a known compare value.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || (^{compare_av1, compare_context}) === 1'bx)
-    (match & (match - 1'b1)) == '0);
+  // written, so the one-match check holds for a known compare value. That
+  // guard is the antecedent, which reads the same sampled values as the
+  // check itself.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !$isunknown({compare_av1, compare_context}) |-> (match & (match - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && !clear) || !valid[allocate_index]);
 
 endmodule
