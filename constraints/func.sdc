@@ -88,10 +88,14 @@ set_output_delay {*}$apb_side -min    0 $apb_outputs
 
 # Register access crosses by a four-phase handshake through two-flop
 # synchronizers, with address and data held stable while they cross.
-# Each direction is bounded to one clk period so that the held words settle
-# well before the synchronized request is seen, and hold is not checked
-# between the unrelated clocks.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+# clk to pclk: the read data is loaded one clk period before the acknowledge
+# is launched, and its synchronizer samples it at the pclk edge that first
+# sees the acknowledge. These paths are bounded to half a clk period, so the
+# read data reaches its first stage at least half a clk period, less the
+# skew between the two launching registers, before the acknowledge does.
+# pclk to clk: the address and write data are loaded a pclk period before
+# the request is launched, and one clk period bounds them.
+set_max_delay 340 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_max_delay 680 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between the asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]

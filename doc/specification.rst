@@ -236,7 +236,12 @@ The clocks are clk (680 ps) and pclk (5 ns), asynchronous to each other.
 Register access crosses between them by a four-phase request and
 acknowledge handshake with two-flop synchronizers; the address, write data
 and read data are held stable while they cross. The core-reset flag crosses
-from clk to pclk through its own synchronizer.
+from clk to pclk through its own synchronizer. The address and write data
+are loaded a pclk period before the request is launched, and the
+constraints bound each path from pclk to clk to one clk period. The read
+data is loaded only one clk period before the acknowledge is launched and
+must be stable at the pclk edge that first sees the acknowledge, so each
+path from clk to pclk is bounded to half a clk period.
 
 Each reset input passes its own two-flop synchronizer and then acts
 synchronously, because no ASAP7 scan flop has an asynchronous reset. Only
@@ -734,8 +739,8 @@ release 1.1 holds unchanged.
    OCV and macro derates             5%, 10%               5%, 10%
    port budgets outside the block    300, 270, 370 ps;     the same picoseconds
                                      2.5 ns APB
-   APB handshake and reset-pin       680 ps                625 ps (one clk period)
-   bounds
+   APB handshake and reset-pin       680 ps; clk to pclk   625 ps (one clk period); clk to pclk
+   bounds                            340 ps                312.5 ps
    update loop, routed               > 0 ps, no exception  > 0 ps, no exception, with the X-stage
                                                            registers into the update register
    static IR drop per rail           3%                    2.44% (release 1.1's reading)

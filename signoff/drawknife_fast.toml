@@ -105,8 +105,13 @@ reason = "four-phase request, acknowledge and reset-flag handshake between pclk 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.apb_index", "u_apb_regs.apb_write", "u_apb_regs.apb_write_data", "u_core_regs.core_read_data"]
-reason = "held register address, write data and read data; each is stable from a cycle before its request or acknowledge crosses until the handshake ends"
+from   = ["u_apb_regs.apb_index", "u_apb_regs.apb_write", "u_apb_regs.apb_write_data"]
+reason = "held register address and write data, loaded a pclk period before the request is launched and bounded to one clk period, so stable from before the clk edge that first sees the request until the handshake ends"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.core_read_data"]
+reason = "held read data, loaded a clk period before the acknowledge is launched and bounded to half a clk period, so stable at its synchronizer from before the pclk edge that first sees the acknowledge until the handshake ends"
 
 [[crossing]]
 scheme = "reset"
