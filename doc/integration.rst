@@ -108,7 +108,8 @@ What each reset does when it is asserted alone is listed below.
             CONTROL return to their reset values and sequence numbers restart at 0.
             desc_ready, load_ready and res_valid are low. The APB side keeps running
             and answers an access to a core register with pslverr until it has cleared
-            the core-reset flag.
+            the core-reset flag; an access that the core acknowledged before its reset
+            took effect completes normally.
    presetn  Resets the APB side and abandons any register access in progress. pready
             and pslverr are low. Core traffic goes on, and a write that the core has
             already taken is completed.
@@ -354,8 +355,8 @@ resets and port budgets are those of release 1.0. Each result word carries
 the candidate's descriptor count in res_data[61:46] (interface 3.1), and
 the ID register reads 0x444B0402. ``make count-views`` writes release
 1.1's views into build/count/views/ and ``make count-gds`` its GDS into
-build/count/gds/, in the set of section 2. Release 1.1 is not signed off:
-its sign-off fails the slew limit on 33 scan-enable pins (run 012).
+build/count/gds/, in the set of section 2. Release 1.1 is signed off with
+the release bars (run 014).
 
 The Liberty views of release 1.1 carry the block's derates in every delay
 arc (5% early and late on cells and wires, 10% on the memories' arcs), as

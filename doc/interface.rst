@@ -74,10 +74,12 @@ Each 32-bit descriptor has the fields below.
    31:30    kind      0 empty slot, 1 HEVC context bin, 2 bypass bin, 3 AV1 symbol
    29       last      last bin or symbol of the candidate
    28:16    --        ignored
-   15:12    value     AV1 symbol value (0 to 15); bit 12 is the bin of a HEVC bin
+   15:12    value     AV1 symbol value (0 to 15); bit 12 is the bin of a HEVC bin; bits 15:13 of an HEVC bin are ignored
    11:10    --        ignored
    9:0      context   HEVC context (10 bits); an AV1 context uses bits 8:0, bit 9 is ignored
    =======  ========  ======================================================
+
+A bypass bin's value and context are ignored.
 
 An empty slot is ignored whole, including its last bit. A candidate is the
 sequence of a lane's non-empty descriptors up to and including one with
@@ -127,7 +129,7 @@ Each candidate gives one result word.
    34:32    lane        lane that costed the candidate
    42:35    sequence    per-lane candidate number, 0 for the first after reset, wraps at 256
    43       overflow    the candidate touched more than 64 contexts
-   44       saturated   the cost reached 2^32 - 1 and was held there
+   44       saturated   the cost reached 2^32 - 1, exactly or by clamping, and was held there
    45       range       an AV1 symbol value was not below its alphabet size
    61:46    count       non-empty descriptors of the candidate, the last one included, saturating at 65,535
    63:62    --          0
@@ -176,10 +178,9 @@ state of the twelve banks is replaced as below.
    512 to 575  word (beat - 512) of every HEVC bank: bank k from bits 32k+27:32k
    ==========  =========================================================
 
-The AV1 word holds one context's CDF, as below. The CDF is kept in inverse
-form, as the AV1 decoding process keeps it (AV1 Bitstream and Decoding
-Process Specification, section 8.2.6): icdf[i] is 32768 minus the
-cumulative frequency of symbols 0 to i.
+The AV1 word holds one context's CDF, as below, in inverse form:
+icdf[i] = 32768 - cdf[i], where cdf is the ascending array of section 8.2.6
+of the AV1 Bitstream and Decoding Process Specification.
 
 .. table:: AV1 context word
 
@@ -223,8 +224,9 @@ crosses the block in one cycle:
 
 1. load_valid is registered. When the registered load_valid is high and the
    block is idle, desc_ready goes low in the next cycle.
-2. With desc_ready low, idle is checked again. If a beat was taken in the
-   cycle before desc_ready fell, the block is no longer idle: desc_ready is
+2. With desc_ready low, idle is checked again. If a beat with a non-empty
+   slot was taken in the cycle before desc_ready fell, the block is no
+   longer idle: desc_ready is
    restored and step 1 is tried again. Otherwise load_ready goes high.
 3. Beats are taken until the beat with load_last. load_ready then falls in
    the next cycle, and desc_ready rises in the cycle after, if the load was
@@ -252,8 +254,8 @@ bank words.
 --------------------
 
 Every non-empty descriptor adds its cost to its candidate's rate. A
-candidate's rate starts at 0 and saturates at 2^32 - 1, which sets the
-saturated flag.
+candidate's rate starts at 0 and saturates at 2^32 - 1. A rate that
+reached 2^32 - 1, exactly or by clamping, sets the saturated flag.
 
 - A bypass bin costs exactly 1.0 (32768).
 - An HEVC context bin with state (pStateIdx, valMps) and bin b costs
@@ -326,6 +328,8 @@ read-only registers are ignored without error.
    0x024    LOADS               RO    complete state loads
    =======  ==================  ====  ==============================================
 
+Bits not listed read 0, and writes to them are ignored.
+
 The counters are 32 bits, count only while COUNT_EN is set, and wrap. ERRORS
 bits 2 to 4 are set when a result with that flag is taken at the result
 port. LOADED is set by a complete load and cleared by a failed one and by a
@@ -339,7 +343,8 @@ A core reset sets a flag in the core domain that stays set after the reset
 has ended, until the APB side has seen it and cleared it. An access to a
 core-domain register that is pending while the flag is set, or that starts
 while it is set, ends with pslverr (a write is then dropped, a read returns
-0). The APB side clears the flag when no access is pending. An access after
+0). An access that the core acknowledged before its reset took effect
+completes normally. The APB side clears the flag when no access is pending. An access after
 the clear completes normally. The clear takes a few pclk cycles after the
 core reset has ended, so an access started right after a core reset may
 still end with pslverr and should be retried. rst_n must be held low for at least 16 clk
@@ -363,7 +368,8 @@ changes.
                 The APB side is not reset: see 6.2.
    presetn      Resets the APB side and ends any register handshake in progress. Core traffic goes on.
                 pready and pslverr are low. An access whose setup cycle falls inside the APB reset
-                completes one cycle after its first access cycle that is out of reset.
+                is taken as set up in its first access cycle out of reset: an ID or unmapped access
+                completes one cycle later, a core-register access after its handshake.
    ===========  ==================================================================================
 
 A beat taken in the two cycles after rst_n falls is discarded by the reset.
