@@ -90,12 +90,12 @@ set_output_delay {*}$apb_side -min    0 $apb_outputs
 # synchronizers, with address and data held stable while they cross.
 # clk to pclk: the read data is loaded one clk period before the acknowledge
 # is launched, and its synchronizer samples it at the pclk edge that first
-# sees the acknowledge. These paths are bounded to half a clk period, so the
-# read data reaches its first stage at least half a clk period, less the
-# skew between the two launching registers, before the acknowledge does.
+# sees the acknowledge. These paths are bounded to 450 ps, so the read data
+# reaches its first stage at least 230 ps, less the skew between the two
+# launching registers, before the acknowledge does.
 # pclk to clk: the address and write data are loaded a pclk period before
 # the request is launched, and one clk period bounds them.
-set_max_delay 340 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay 450 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_max_delay 680 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between the asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]

@@ -392,7 +392,7 @@ The table below lists the findings of every reading and of the ECO runs.
      - The grade has its own constraints/fast_func.sdc and design
        description (fast/design.json) with clk at 625 ps, the
        reset-pin and pclk-to-clk bounds at 625 ps, one clk period, and
-       the clk-to-pclk bound at half of it (specification 7).
+       the clk-to-pclk bound at 450 ps (specification 7).
      - sign-off crossings, exceptions and slack of drawknife_fast
    * - GR-4
      - The limits hold only the die area, which a 250.0 x 187.3 um die

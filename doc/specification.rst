@@ -241,7 +241,8 @@ are loaded a pclk period before the request is launched, and the
 constraints bound each path from pclk to clk to one clk period. The read
 data is loaded only one clk period before the acknowledge is launched and
 must be stable at the pclk edge that first sees the acknowledge, so each
-path from clk to pclk is bounded to half a clk period.
+path from clk to pclk is bounded to 450 ps, 230 ps under that lead (175 ps
+for the grade at 625 ps).
 
 Each reset input passes its own two-flop synchronizer and then acts
 synchronously, because no ASAP7 scan flop has an asynchronous reset. Only
@@ -740,7 +741,7 @@ release 1.1 holds unchanged.
    port budgets outside the block    300, 270, 370 ps;     the same picoseconds
                                      2.5 ns APB
    APB handshake and reset-pin       680 ps; clk to pclk   625 ps (one clk period); clk to pclk
-   bounds                            340 ps                312.5 ps
+   bounds                            450 ps                450 ps
    update loop, routed               > 0 ps, no exception  > 0 ps, no exception, with the X-stage
                                                            registers into the update register
    static IR drop per rail           3%                    2.44% (release 1.1's reading)

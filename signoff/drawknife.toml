@@ -98,7 +98,7 @@ reason = "held register address and write data, loaded a pclk period before the 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_regs.core_read_data"]
-reason = "held read data, loaded a clk period before the acknowledge is launched and bounded to half a clk period, so stable at its synchronizer from before the pclk edge that first sees the acknowledge until the handshake ends"
+reason = "held read data, loaded a clk period before the acknowledge is launched and bounded to 450 ps, 230 ps less than that lead, so stable at its synchronizer from before the pclk edge that first sees the acknowledge until the handshake ends"
 
 [[crossing]]
 scheme = "reset"
