@@ -803,6 +803,13 @@ module lane #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !last_issue || token_held);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(last_issue && !token_request) || !token_held);
 
+  // At most one tag entry matches the FIFO head while the head is valid,
+  // the only cycles in which the lane uses the hit. The head is unknown in
+  // four-state simulation until it is first written, and the valid bit
+  // keeps the check off it.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !d_valid || (u_tags.match & (u_tags.match - 1'b1)) == '0);
+
   // One overlay access per cycle
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(overlay_read && ev_write));
 

@@ -95,12 +95,8 @@ module tag_array (
   assign state = entry_state[state_index];
 
   // Checks
-  // The FIFO head is unknown in four-state simulation until it is first
-  // written, so the one-match check holds for a known compare value. That
-  // guard is the antecedent, which reads the same sampled values as the
-  // check itself.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !$isunknown({compare_av1, compare_context}) |-> (match & (match - 1'b1)) == '0);
+  // The one-match check stands in the lane, qualified by the FIFO head's
+  // valid bit under which the lane uses the hit.
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && !clear) || !valid[allocate_index]);
 
 endmodule
