@@ -9,7 +9,7 @@ Run 020: the read-data crossing bound and four-state checks
 
 Run 020 mends two faults of the released sources and lays the four
 releases out again with the mended constraints, in working build folders
-on a machine of 15 cores (commits 2509391, 44d7e74 and 22ecf36). Its
+on a machine of 15 cores (commits 2509391 to f2e688a). Its
 slacks are the flow's own unless a sign-off check is named. Run 021 is the
 release run that follows.
 
@@ -20,19 +20,24 @@ rtl/tag_array.sv checked that at most one tag entry matches, with the
 unknown-compare guard in its disable condition. The disable reads current
 values and the property sampled ones, so in the first cycle after a lane's
 FIFO head is written the guard no longer acted while the sampled compare
-value, and with it the match vector, was still unknown. The guard is now
-the property's antecedent (!$isunknown of the compare value). The other
+value, and with it the match vector, was still unknown. 2509391 made the
+guard the property's antecedent (!$isunknown of the compare value), which
+Yosys's reader, used by release 1.2's enable proof, refuses (both the
+implication and $isunknown). f2e688a therefore moves the check into
+lane.sv, qualified by the FIFO head's valid bit d_valid, the only cycles
+in which the lane uses the hit; it reads sampled values only. The other
 assertions of rtl/ and of the release patches disable on rst or prst
 alone, which no property reads.
 
 ``make test-four-state`` runs the bench's latency and random tests (seed
 1) in Poppy, four states, on each release's RTL. With the former
-tag_array.sv it failed all eight runs; with the mended one all eight
+tag_array.sv it failed all eight runs; with the mended forms (2509391
+and f2e688a) all eight
 passed (bench pass in every run, so only the assertion failed before):
 
 ::
 
-   before (59d44b1's tag_array.sv)                 after (2509391)
+   before (59d44b1's tag_array.sv)                 after (2509391 and f2e688a)
    1.0 latency: exit 1, 4 failed assertions        exit 0, 0 failed assertions
    1.0 random:  exit 1, 2 failed assertions        exit 0, 0 failed assertions
    1.1 latency: exit 1, 4 failed assertions        exit 0, 0 failed assertions
@@ -59,6 +64,13 @@ the same netlists (SHA-256, first 16 digits):
    release 1.1 (count/synth)  e03900c012846f22   e03900c012846f22
    release 2.0 (fast/synth)   c8acddb0af6efaf2   c8acddb0af6efaf2
    release 1.2 (lp/synth)     04e3532789418566   04e3532789418566
+
+At f2e688a, with the check in the lane and the 450 ps bound, synthesis
+gave release 1.0, 1.1 and 1.2 these netlists again, and the grade the
+netlist of 450 ps below (fc4021977fd35d85). make lp-enable-proof proved
+all 16 memories at f2e688a, and the sign-off's lock, design, bench,
+coverage and mutants checks of drawknife passed there (96.7% and 95.0%
+of mutants, the same two survivors).
 
 2 The read-data crossing bound
 ==============================
