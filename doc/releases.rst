@@ -50,7 +50,19 @@ commit, as listed below.
                                                                  s        (31), drawknife_fast (31) and    all four
                                                                           drawknife_lp (31), all with the  layouts
                                                                           release bars
+   021  f2e688a  ``make signoff SIGNOFF_FLAGS=--release``        200 min  none: every check passed but       4 of 4    
+                                                                          record (max_delays_ns) on all
+                                                                          four configurations
    ===  =======  ==============================================  =======  ===============================  ==========
+
+Run 021 is the release run of the current sources, which bound the
+clk-to-pclk paths to 450 ps and move the tag array's one-match assertion
+into the lane (runs 020 and 021). It laid all four releases out anew and
+is not a release: the record check failed on the sum of the set_max_delay
+bounds, which runs/signoff.csv held at the former bound. The releases of
+this datasheet are therefore still those of runs 009 to 019, and sections
+2 to 4 describe them; the README's table of the current sources gives run
+021's figures.
 
 Run 014 rebuilt release 1.0's layout bit for bit, applied the ECO, and
 signed release 1.0 off again with every figure as in run 009. Its release
@@ -339,9 +351,6 @@ proof. Two known faults fail them, and the sign-off plants both
   read 58.63 mW (-2.16 mW) in the sign-off's power check, but it was not
   taken into release 1.2 and has had no whole sign-off
   (runs/018-release-1.2-layout.rst, section 5.2).
-- The own-check simulator runs the locked bench on release 1.2's RTL with
-  a tag-array assertion failing in the latency and random tests, as it does
-  on release 1.1's and 2.0's RTL; the sign-off's bench passes all 12 tests.
 
 5 Recorded figures and continuous integration
 =============================================
@@ -358,6 +367,8 @@ others: 25 passed, none failed, and the grade's lanes check open. Before
 release 1.2's group it took 798 s (13.3 minutes) on a clean clone of
 ac9861d (run 017). The bench group passed 7 checks, the layout group 9 and
 the grade's group 4, with its lanes check open as tb/pending lists it.
+The current sources add test-four-state to the bench group (26 checks);
+run 021, section 5 lists where each check was last run on them.
 
 6 Documents
 ===========

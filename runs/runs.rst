@@ -37,6 +37,11 @@ and fill; area is the standard-cell area in um2.
    017  ac9861d  release, 2.0    +2.8    0.0     +5.5  0         0    77,205  12,127  017-release-2.0.rst
    018  c0687d5  sign-off, 1.2   +14.6   0.0     +6.2  0         0    78,246  12,209  018-release-1.2-layout.rst
    019  c0687d5  release, 1.2    +14.6   0.0     +6.2  0         0    78,246  12,209  019-release-1.2.rst
+   020  f2e688a  flow, 1.0       +9.1    0.0     +8.8  0         0    81,483  --      020-crossing-bound.rst
+   021  f2e688a  release, 1.0    +5.9    0.0     +8.1  0         0    81,483  12,291  021-release-run.rst
+   021  f2e688a  release, 1.1    +5.9    0.0     +8.1  0         0    82,646  12,478  021-release-run.rst
+   021  f2e688a  release, 2.0    +4.9    0.0     +6.4  0         0    76,955  12,143  021-release-run.rst
+   021  f2e688a  release, 1.2    +23.5   0.0     +5.3  0         0    77,552  12,206  021-release-run.rst
    ===  =======  ==============  ======  ======  ====  ========  ===  ======  ======  ============================
 
 Run 015 is the 1.6 GHz grade (release 2.0) at 625 ps, timed by the flow's
@@ -89,3 +94,10 @@ Run 018 is release 1.2 (memory clock gates) at 680 ps on the grade's bank
 field, signed off once with --record. Its slacks are the sign-off's. Run 019 is ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean clone of c0687d5: SIGNOFF PASS with
 the release bars for all four releases, release 1.2's slacks in the table.
+
+Run 020 mends the one-match assertion (a four-state check added) and bounds
+the clk-to-pclk crossing to 450 ps, after bounds of half a clk period moved
+synthesis and missed setup; it lays all four releases out again in working
+builds. Run 021 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of f2e688a: every check of the four new layouts passed but the record
+check, on the recorded sum of the set_max_delay bounds.
