@@ -73,8 +73,8 @@ module apb_regs #(
   logic is_core;
 
   // An access phase whose setup cycle fell inside the APB reset is taken as
-  // its own setup, so the transfer completes one cycle later instead of
-  // waiting forever.
+  // set up in its first cycle out of reset: an ID or unmapped access then
+  // completes one cycle later, a core-register access after its handshake.
   assign setup   = psel && (!penable || !pready);
   assign is_id   = paddr[11:2] == 10'd0;
   assign is_core = paddr[11:6] == 6'd0 && !is_id && paddr[5:2] <= 4'(LAST_INDEX);
