@@ -19,12 +19,9 @@ resets and scan enter on the north edge. The die is 241.542 x 193.860 um
 16 fakeram memories (twelve 64x256 and four 64x28) and was closed at SS
 (0.63 V, 100 C) with a 680 ps clock.
 
-Every figure below names the run that gave it. Run 008 is the layout of
-commit d7b25d7, and its whole sign-off passed. Run 007, the layout of
-commit 3d3dace, was the first to pass. Both were built from the same frozen
-RTL. Run 009, release 1.0 at commit 5638d9c, rebuilt run 008's
-layout unchanged (the same DEF and database) and passed the sign-off with
-the release bars, so run 008's figures hold for the released layout.
+Every figure below names the run that gave it. Releases 1.0, 1.1, 2.0 and
+1.2 are commit 2536e52. Its release sign-off, run 022, built the four
+layouts from that commit and signed each off with the release bars.
 
 2 Hand-off views
 ================
@@ -73,18 +70,19 @@ the chip's clock tree should deliver each clock to the block's pin earlier
 by the mean insertion delay when it balances the block against its
 neighbours.
 
-The insertion delays of run 008, from each clock pin to the clock pins of
-its sinks, are listed below.
+The insertion delays of release 1.0's layout in run 022, from each clock
+pin to the clock pins of its register sinks, are listed below. They come
+from the ECO stage's clock report.
 
-.. table:: Clock insertion delay, run 008
+.. table:: Clock insertion delay, release 1.0, run 022
 
    =====  =====  ======  =========  ==========  =========
    Clock  Sinks  Corner  Min (ps)   Mean (ps)   Max (ps)
    =====  =====  ======  =========  ==========  =========
-   clk    14591  SS      248.9      266.8       299.2
-   clk    14591  FF      151.1      162.4       182.4
-   pclk   118    SS      60.9       61.4        61.7
-   pclk   118    FF      35.8       36.1        36.4
+   clk    14591  SS      239.4      259.6       288.9
+   clk    14591  FF      144.2      158.5       182.9
+   pclk   118    SS      57.1       57.9        58.8
+   pclk   118    FF      33.5       34.6        35.7
    =====  =====  ======  =========  ==========  =========
 
 3.2 Resets
@@ -138,10 +136,10 @@ Positions are the pin centres in um from the die's south-west corner, along
 the edge (y on the west edge, x on the others). Bits that the block does not
 read are placed apart from those it reads.
 
-The pins of run 008's routed layout are listed below by edge, in order along
+The pins of run 022's routed layout are listed below by edge, in order along
 each edge.
 
-.. table:: Pins by edge, run 008
+.. table:: Pins by edge, run 022
 
    =====  =====  ==============================================  =====  =================
    Edge   Layer  Pins                                            Count  Position (um)
@@ -211,11 +209,11 @@ location after placement. Each flop passes its inverted output (QN) to the
 next flop's scan input, so a chain with an odd number of flops delivers its
 bits inverted. scan_out is gated by scan_en and reads 0 in functional mode.
 
-The chains of run 008, with their lengths from the placement stage's scan
-report and their polarity from the project's own scan shift check on the
-final netlist, are listed below.
+The chains of release 1.0 in run 022, with their lengths from the
+placement stage's scan report and their polarity from the project's own
+scan shift check on the final netlist, are listed below.
 
-.. table:: Scan chains, run 008
+.. table:: Scan chains, release 1.0 (run 022)
 
    ======  =====  =============  =========
    Chains  Flops  Clocks         Polarity
@@ -254,22 +252,22 @@ the tester pulses both clocks in phase.
 
 On the workload (the sustained mix of HEVC and AV1 candidates of the
 testbench, clk at 680 ps, over the workload's first pass) the block draws
-113.7 mW at the typical corner (0.7 V, 25 C), in run 008's sign-off. That
-is 2.53 W/mm2 over the core. The memories account for 86.0 mW of it, which
-rests on their views (section 9). The activity comes from a simulation
-without cell delays, so glitch power is left out. Run 007's sign-off had
-given 109.83 mW.
+113.5 mW at the typical corner (0.7 V, 25 C), in run 022's
+sign-off. That is 2.52 W/mm2 over the core. The memories
+account for 86.0 mW of it, which rests on their views
+(section 9). The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 7.2 Supply grid and connection
 ------------------------------
 
 VDD and VSS are pins on M9, in 44 VDD and 43 VSS straps 1.5 um wide, which
-run north to south over the core from y = 2.151 to 191.709 um. The straps
-alternate every 2.7 um. VDD straps are centred at x = 6.16 + 5.4k um
-(k = 0 to 43) and VSS straps at x = 8.86 + 5.4k um (k = 0 to 42). Below
-them the block has its own M8 mesh, straps on M7, M6 and M5, rails on M2
-and M1, and a grid on M4 and M5 around each memory (specification,
-section 8.4).
+run north to south over the core from y = 2.151 to 191.709 um in run 022's
+routed layouts of all four releases. The straps alternate every 2.7 um.
+VDD straps are centred at x = 6.16 + 5.4k um (k = 0 to 43) and VSS straps
+at x = 8.86 + 5.4k um (k = 0 to 42). Below them the block has its own M8
+mesh, straps on M7, M6 and M5, rails on M2 and M1, and a grid on M4 and M5
+around each memory (specification, section 8.4).
 
 The chip's supply must reach the block from above, onto these M9 straps.
 The block's IR analysis fed each rail at 20 points on its own straps, in an
@@ -284,13 +282,13 @@ adds drop that the block's analysis does not contain.
 
 The specification limits the static drop on each rail to 3% of the supply,
 21 mV at 0.7 V, from the supply to any cell. With the feed points of 7.2,
-the block's own grid drops at most 2.43% (17.0 mV, VSS) and 2.42%
-(16.9 mV, VDD) at the workload's power, in run 008's sign-off. The worst
-drop lies at the HEVC memories near the east edge (x = 232 um, y = 100 um).
-The block thus takes 2.43 of the 3 points, and the chip's grid from the
-bumps to the feed points on the block's M9 straps may drop at most 0.57%
-(4.0 mV) for the block to stay within the limit. Run 007, with the same
-feed points, had given 2.42% (17.0 mV).
+the block's own grid drops at most 2.41% (16.9 mV)
+on VDD and 2.43% (17.0 mV) on VSS at the
+workload's power, in run 022's sign-off. The worst drop lies at
+HEVC bank 2 near the east edge (x = 232 um, y = 100 um). The chip's grid from the bumps to the feed points on
+the block's M9 straps may therefore drop at most 0.57%
+(4.0 mV), the rest of the 3% after the block's worst
+rail, for the block to stay within the limit.
 
 8 Keep-outs
 ===========
@@ -312,31 +310,30 @@ corner, and their power is stated, not measured. The figures below rest on
 these views and must be checked again with the real memories' views at
 each corner.
 
-- Power. The memories take 86.0 mW of the 113.7 mW of section 7.1 in run
-  008. Of that, 65.6 mW comes from the typical views' own power tables, and
-  20.4 mW is stated per memory (1.6 mW for each 64x256 and 0.3 mW for each
-  64x28).
+- Power. The memories' share of the power of section 7.1 comes from the
+  typical views' own power tables (65.6 mW in run
+  022) and from 20.4 mW stated per memory (1.6 mW for each 64x256 and
+  0.3 mW for each 64x28).
 - IR drop. The memories' currents in the analysis of section 7.3 follow
   from that power.
 - Timing through the memories. Clock-to-output, setup and hold at every
   memory pin come from the typical view, with a 10% derate each way at SS
-  and FF. A bank read sets the worst setup slack of run 008's sign-off
-  (+3.2 ps at SS, from an AV1 bank into lane 0). In run 007 the bank reads
-  had set it at +14.4 ps, with 240 ps of clock-to-output at SS.
+  and FF. A bank read sets the worst setup slack of run 022's sign-off
+  (+5.9 ps at SS, from AV1 bank 0 into lane 1's x_source).
 
 10 Physical verification
 ========================
 
-In run 008 the sign-off's lvs check passed (7 of 7 items) and its drc check
-passed (3 of 3 items, no judged marker), within a whole sign-off that
-passed. Run 007 had passed both as well (the run record of runs 006 and
-007). The sign-off's notes of run 008 set the limits of these checks, as
-below.
+In run 022 the sign-off's lvs check passed on release 1.0's layout
+(7 of 7 items), and its drc check passed (3 of 3
+items, no judged marker). The sign-off's notes of
+run 022 set the limits of these checks, as below.
 
 - The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
-- The DRC deck ran on 100 of the die's 500 windows. 209,992 markers in 14
-  rules that stock blocks also break were not judged.
+- The DRC deck ran on 100 of the die's 500 windows of the die.
+  208,008 markers in 14 rules
+  that stock blocks also break were not judged.
 - The fakeram memories have no layout in the kit. They are empty cells in
   the block's GDS, and both checks took them as their LEF pins.
 
@@ -355,8 +352,7 @@ resets and port budgets are those of release 1.0. Each result word carries
 the candidate's descriptor count in res_data[61:46] (interface 3.1), and
 the ID register reads 0x444B0402. ``make count-views`` writes release
 1.1's views into build/count/views/ and ``make count-gds`` its GDS into
-build/count/gds/, in the set of section 2. Release 1.1 is signed off with
-the release bars (run 014).
+build/count/gds/, in the set of section 2.
 
 The Liberty views of release 1.1 carry the block's derates in every delay
 arc (5% early and late on cells and wires, 10% on the memories' arcs), as
@@ -364,9 +360,10 @@ the sign-off times the block. The SoC must therefore time the drawknife
 instance with a cell derate of 1.0, early and late, set on its library
 cell after the design-wide derates, while it derates its own cells and
 wires as usual. Derated twice, the block's outputs read about 5% of their
-path pessimistic (24.9 ps on load_ready at SS). The views were read back
-once against flat timing of the released layout and agree within 0.75 ps
-at every port (runs/010-views.rst).
+path pessimistic. Read back against flat timing of run 022's layout by
+the sessions of runs/010-views.rst, with the flat path's reconvergence
+credit counted, the views agree within 0.73 ps at every port but the
+reset inputs, which are not compared through the models.
 
 11.2 Scan chains
 ----------------
@@ -374,11 +371,11 @@ at every port (runs/010-views.rst).
 The 256 flops of the change are shared among the chains, and every chain
 now ends at 1,247 or 1,248 flops. They were stitched into clk segments only,
 so chain 0 still starts on the APB registers and passes its lockup latch
-once. The chains of release 1.1, with their lengths from the ECO's scan
-report and their polarity from the project's own scan shift check on the
-ECO's final netlist, are listed below.
+once. The chains of release 1.1 in run 022, with their lengths from the
+ECO's scan report and their polarity from the project's own scan shift
+check on the ECO's final netlist, are listed below.
 
-.. table:: Scan chains, release 1.1
+.. table:: Scan chains, release 1.1 (run 022)
 
    ======  =====  =============  =========
    Chains  Flops  Clocks         Polarity
@@ -396,21 +393,19 @@ them.
 
 Release 2.0 is a drop-in for release 1.1 at 625 ps: the same ports, pins,
 pin order and outline, with clk at 625 ps (constraints/fast_func.sdc).
-Its layout of run 016 (runs/016-grade-bank-field.rst) meets 625 ps in the
-sign-off at +2.8 ps setup and +5.5 ps hold. Release 2.0 is commit
-ac9861d, signed off with the release bars in run 017
-(runs/017-release-2.0.rst) on the same layout and figures.
+Its layout of run 022 meets 625 ps in the sign-off at +4.9 ps
+setup and +6.4 ps hold.
 
 12.1 Scan chains
 ----------------
 
 The grade's chains are stitched anew by release 1.0's stitcher on its own
 placement, so their order differs from release 1.1's and test patterns
-must be generated from the grade's netlist. The chains of run 016's
-layout, with their lengths from its scan report and their polarity from
-make fast-check-scan on its routed netlist, are listed below.
+must be generated from the grade's netlist. The chains of the grade's
+layout in run 022, with their lengths from its scan report and their
+polarity from make fast-check-scan on its routed netlist, are listed below.
 
-.. table:: Scan chains, release 2.0 (run 016)
+.. table:: Scan chains, release 2.0 (run 022)
 
    ======  =====  =============  =========
    Chains  Flops  Clocks         Polarity
@@ -422,24 +417,25 @@ make fast-check-scan on its routed netlist, are listed below.
 12.2 IR-drop share, power and views
 -----------------------------------
 
-The sign-off reads a static drop of 2.30% (16.1 mV) on the worst rail at
-HEVC bank 2, within the 2.44% that keeps the chip's share of section 7.3,
-and 121.9 mW on the typical workload at 625 ps (release 1.1: 114.4 mW at
-680 ps). The grid over the HEVC banks is denser than release 1.1's and M6
-is thinned over the large macros (specification 13.4). The M9 feed points
-are written from the grade's own layout (make fast-power-sources) and equal
-release 1.1's, since the M9 straps are unchanged.
+Run 022's sign-off reads a static drop of 2.30% (16.1 mV)
+on the worst rail at HEVC bank 2, within the 2.44% that keeps the
+chip's share of section 7.3, and 122.0 mW on the typical
+workload at 625 ps. The grid over the HEVC banks is denser than release
+1.1's and M6 is thinned over the large macros (specification 13.4). The M9
+feed points are those that make fast-power-sources writes from the grade's
+own layout. On run 022's layout they equal release 1.1's, since the M9
+straps are unchanged.
 
 make fast-views writes the grade's views from its ECO layout, one corner
 a session, as release 1.1's are written: LEF, Liberty at SS, FF and TT
 with the sign-off's derates on the models' delay arcs, netlist, SPEF of
 each corner and the SDC of each mode. fast/port_timing.tcl reads them
 back against the flat layout, as release 1.1's were (runs/010-views.rst).
-In run 016 inputs and the outputs' hold agreed within 0.4 ps, and the
-outputs' setup of desc_* and res_* at SS read 9.4 and 3.8 ps worse
-through the models than the flat layout beyond the reconvergence credit,
-which is pessimistic for the SoC (runs/016-grade-bank-field.rst,
-section 6).
+On run 022's views, port by port and with the flat path's reconvergence
+credit counted, the outputs read within 0.92 ps of flat timing. The inputs
+read up to 3.2 ps worse for setup and up to 4.0 ps better for hold than
+flat timing (desc_data[194] at FF), so the SoC must keep 4 ps of hold
+margin at desc_data when it times the block through the models.
 
 13 Release 1.2, memory clock gates
 ==================================
@@ -447,10 +443,9 @@ section 6).
 Release 1.2 is a drop-in for release 1.1 at 680 ps: the same ports, pins,
 pin order and outline, timed with release 1.0's constraints
 (constraints/func.sdc). Each of the 16 memories has a clock gate in its
-wrapper, opened by an early superset of the memory's enable; nothing of
-this is seen at the ports. Its layout of run 018 (runs/018-release-1.2-layout.rst) meets
-680 ps in the sign-off at +14.6 ps setup and +6.2 ps hold, and draws 60.79
-mW on the workload at the typical corner.
+wrapper, opened by an early superset of the memory's enable, and nothing
+of this is seen at the ports. Its layout of run 022 meets 680 ps in the
+sign-off at +23.5 ps setup and +5.3 ps hold.
 
 13.1 Memory clock gates
 -----------------------
@@ -460,19 +455,21 @@ tree so that the macro pin keeps release 1.0's arrival, 15 ps ahead of
 the registers' mean (specification 14.3). The gate's test enable is tied
 low, so in shift each macro gets only the edges on which its own enable
 acts. The memories are on no scan chain, and test patterns must not count
-on a macro clock edge in shift. In run 018 the gates' enables meet setup at SS by
-+106.9 ps or more, the macro inputs meet hold at FF by +9.1 ps or more, and
-the macro clock pins see 40.4 to 42.1 ps of slew at TT.
+on a macro clock edge in shift. In run 022 the gates' enables meet setup
+at SS by +108.3 ps or more, the macro inputs meet
+hold at FF by +11.6 ps or more, and the macro clock pins
+see 40.3 to 42.1 ps
+of slew at TT.
 
 13.2 Scan chains
 ----------------
 
 Release 1.2's chains are stitched anew on its own placement, as the
 grade's are, so test patterns must be generated from release 1.2's
-netlist. The chains are listed below (make lp-check-scan on run 018's
+netlist. The chains are listed below (make lp-check-scan on run 022's
 routed netlist).
 
-.. table:: Scan chains, release 1.2 (run 018)
+.. table:: Scan chains, release 1.2 (run 022)
 
    ======  =====  =============  =========
    Chains  Flops  Clocks         Polarity
@@ -484,22 +481,26 @@ routed netlist).
 13.3 Power, IR-drop share and views
 -----------------------------------
 
-The sign-off reads 60.79 mW on the workload at the typical corner at 680
-ps, against 114.4 mW for release 1.1 (run 014), and a static drop of
-0.90% (6.33 mV) on the worst rail, within the 2.44% that keeps the chip's
-share of section 7.3. The drop is lower than release 1.1's because the
-memories' clock pins draw current only in the cycles in which their gates
-open. The memory figures rest on the typical-only views (section 9): their
-clock pins charge energy on every edge that reaches them and their stated
-power is fixed, so the gain on compiled memories, which gate their own
-clocks, is smaller. The M9 feed points are written from release 1.2's
-own layout (make lp-power-sources) and equal release 1.1's.
+Run 022's sign-off reads 62.99 mW on the workload at the typical
+corner at 680 ps, against 114.2 mW for release 1.1, and a static
+drop of 0.83% (5.79 mV) on the worst rail, within the
+2.44% that keeps the chip's share of section 7.3. The drop is lower than
+release 1.1's because the memories' clock pins draw current only in the
+cycles in which their gates open. The memory figures rest on the
+typical-only views (section 9): their clock pins charge energy on every
+edge that reaches them and their stated power is fixed, so the gain on
+compiled memories, which gate their own clocks, is smaller. The M9 feed
+points are those that make lp-power-sources writes from release 1.2's own
+layout. On run 022's layout they equal release 1.1's.
 
 make lp-views writes release 1.2's views from its ECO layout, one corner a
 session, by release 1.1's script, since both are timed with release 1.0's
 constraints: LEF, Liberty at SS, FF and TT with the sign-off's derates on
 the models' delay arcs, netlist, SPEF of each corner and the SDC of each
 mode. make lp-views-readback reads them back against the flat layout as
-release 1.1's were read (runs/010-views.rst). In run 018 inputs agree within 0.2 ps and the
-outputs read worse through the models by the flat path's reconvergence
-credit, within 0.4 ps.
+release 1.1's were read (runs/010-views.rst). On run 022's views, port by
+port and with the flat path's reconvergence credit counted, the outputs
+read within 0.80 ps of flat timing. The inputs read up to 2.5 ps worse for
+setup and up to 3.0 ps better for hold than flat timing (desc_data[197] at
+FF), so the SoC must keep 3 ps of hold margin at desc_data when it times
+the block through the models.

@@ -1128,8 +1128,8 @@ field routes clean and is the one signed off
 ==================================
 
 Release 1.2 is release 1.1's function with the clock of each of the 16
-memories gated. Release 1.1 draws 114.4 mW on the sustained workload at
-the typical corner (run 014), and about 63 mW of it is the clock-pin
+memories gated. Release 1.1 draws 114.2 mW on the sustained workload at
+the typical corner (run 022), and about 63 mW of it is the clock-pin
 energy of the memory views, 1.345 pJ on each edge whether or not the
 macro is enabled. A memory is enabled in 7 to 19% of cycles on the same
 workload (section 14.6), so a gate that passes only the edges on which
@@ -1299,10 +1299,10 @@ lp-activity, run 018).
    lane overlays     12%, 33%      10.3% (8.8 - 13.2)   25.7% (20.3 - 32.0)
    ================  ============  ===================  ====================
 
-About 2.5 macros are clocked in a cycle. The sign-off measures 60.79 mW on
-the workload at the typical corner (run 018), against release 1.1's 114.43
-mW; the memories' views fall from 65.6 to 12.1 mW, and the rest of the
-block draws 28.3 mW against 28.4 mW. The figures rest on the typical-only
+About 2.5 macros are clocked in a cycle. The sign-off measures 62.99 mW on
+the workload at the typical corner (run 022), against release 1.1's 114.21
+mW. The memories' views fall from 65.6 to 12.1 mW, and the rest of the
+block draws 30.5 mW against 28.2 mW. The figures rest on the typical-only
 fakeram views, which charge their clock pin on every edge that reaches it
 and state a fixed power, so they are estimates. A compiled memory gates
 its own clock on its enable, and on one the saving would be the clock pin,
