@@ -222,6 +222,14 @@ killed first for want of memory: 26 checks passed, none failed, and
 test-fast-lanes stayed open as tb/pending lists it, in 935 s. No process
 was killed and the free memory stayed above 18 GB.
 
+Continuous integration on d3ee777, which added only documents to
+2536e52, failed once (exit 1). The disk that holds the builds was full,
+so patch, gzip and the equivalence checker's certificates could not be
+written (No space left on device), and the checks after them failed.
+Build folders of earlier trials had filled it. With those removed,
+.ci/run on a clean clone of d3ee777 gave 26 passed, none failed, and
+test-fast-lanes open as tb/pending lists it (test-four-state passed).
+
 7 Margins and what was not run again
 ====================================
 
